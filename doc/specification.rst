@@ -1,0 +1,616 @@
+Mbira-JCR specification
+=======================
+
+Mbira-JCR corrects sampling-clock jitter in one channel of a coherent
+receiver. Four 10-bit ADC samples arrive on every clk_core cycle
+(1.41 GHz, 709.2 ps). Each of the four lanes interpolates its sample with a
+windowed-sinc kernel whose phase comes from the nominal lane delay plus a
+live jitter estimate, and four corrected 16-bit samples leave on every
+cycle, ten cycles after they arrived. A jitter estimator on clk_half tracks
+an injected reference tone, and a calibration engine on clk_quarter refines
+the kernels by LMS and swaps them in without a gap.
+
+The block is one flat level, ``jcr``, in ASAP7, signed off at SS 0.63 V
+100 C and at FF, in two modes (func and shift). Ports and registers are
+specified in the interface specification. This document gives the
+function, the clocking, the resets, the floorplan and the budgets that the
+implementation is held to. The review of the plan and the cases that cover
+it are in the design review record.
+
+Numbers and names
+-----------------
+
+In this document a *group* is the four samples on ``adc_data`` in one
+clk_core cycle. Lane k carries bits 10k+9 to 10k. Sample index n = 4g + k
+numbers the samples of group g in time order, so lane 0 is the earliest.
+All samples, coefficients and intermediate values are two's complement
+unless called unsigned. ``sat_N(x)`` clamps x to the N-bit signed range,
+``x >>> s`` is an arithmetic shift right (rounding toward minus infinity),
+and sums wrap only where this document says so.
+
+TAPS, the number of taps per output, is a parameter of the RTL. It is
+planned at 12 and may be set between 6 and 12. Above 12 a kernel row no
+longer fits the two macros of a bank. This document describes TAPS = 12;
+for a smaller even TAPS, taps 0 to TAPS-1 of a row are used and the window
+is centred the same way (offsets -TAPS/2 to TAPS/2-1).
+
+Datapath
+--------
+
+Pipeline
+~~~~~~~~
+
+Edges are numbered from the clk_core edge at which group g enters the input
+register (edge 1). The coefficient path runs one cycle ahead of the sample
+path, so that the window and the kernel row of one group reach the
+multipliers on the same edge.
+
+==== ==================================== =====================================
+edge sample path                          coefficient path
+==== ==================================== =====================================
+1    input register takes group g         lane position for group g registered
+2    delay line                           row address register (beside the macros)
+3    delay line, group g+2 in input reg   macro reads the row
+4    tap select into the window register  coefficient register at the macro pins
+5    multiply, partial products           parity check result registered
+6    multiply, final add
+7    adder tree
+8    adder tree
+9    round and saturate
+10   output register (corr_data)
+==== ==================================== =====================================
+
+The latency from a group on ``adc_data`` to its corrected samples on
+``corr_data`` is therefore 10 clk_core cycles, constant, against the limit of
+12. The two spare cycles are kept for register stages that placement may
+call for on the sample or coefficient distribution. Any such stage is added
+to both paths of the pipeline, and the latency is measured again.
+
+Group validity
+~~~~~~~~~~~~~~
+
+A group is *valid* when ``adc_valid`` was high with it and the corrector was
+running (CTRL.RUN, see below) when it entered the input register. Group g's
+window reaches groups g-4 to g+2 (see Sample window), so corrected group g
+is valid only when all seven groups g-4 to g+2 were valid. ``corr_valid`` is
+high with the corrected group exactly then, and ``corr_data`` is 0 whenever
+``corr_valid`` is 0. After a gap in ``adc_valid``, ``corr_valid`` returns
+seven groups after the first valid group, once the window has refilled. The
+delay line shifts on every cycle whatever the validity.
+
+Sample window
+~~~~~~~~~~~~~
+
+The input register and six delay-line stages hold groups g+2 down to g-4 at
+edge 4. Each lane selects its 12-sample window from them with its integer
+shift s (0 to 7):
+
+    w_t = x[n - s - 6 + t],   t = 0 .. 11,   n = 4g + k
+
+so the window of lane k of group g, shift s, runs from sample n-s-6 to
+n-s+5. The newest sample any window needs is x[4g+8] (lane 3, shift 0),
+which is lane 0 of group g+2; the oldest is x[4g-13] (lane 0, shift 7),
+lane 3 of group g-4.
+
+The kernel row for phase p interpolates x at the fractional index
+n - s - p/256, so that with the position pos = 256 s + p the corrected
+sample is x(n - pos/256). At phase 0 the ideal kernel is the unit sample at
+tap 6, which reproduces x[n - s].
+
+Phase generator
+~~~~~~~~~~~~~~~
+
+The phase generator holds one 16-bit signed accumulator ``acc`` in 8.8
+sample units (LSB 1/256 sample). It is a one-cycle loop of a 16-bit add and
+a select, updated on every clk_core cycle:
+
+- while the corrector is stopped, acc = 0 and the slope is 0;
+- when an estimator update is due for group g (see Jitter estimator),
+  acc(g) = T, the new timing;
+- otherwise acc(g) = sat_16(acc(g-1) + S), with S the slope that came with
+  the last update (0 before the first).
+
+Here acc(g) is the value used for group g, registered on group g's edge 1.
+The first group after the corrector starts, g0, has acc(g0) = 0.
+
+Each lane adds its nominal delay NOM_DELAYk (unsigned, 3.8 sample units,
+11 bits) and saturates the sum to the range that the delay line holds:
+
+    pos_k(g) = min(max(acc(g) + NOM_DELAYk, 0), 2047)
+
+The upper three bits of pos_k are the lane's integer shift s and the lower
+eight its kernel phase p. The shift range follows from the latency budget:
+an output that lags its input group by 10 cycles and looks back by up to 8
+samples (two groups) shows the signal as it was at most 12 cycles earlier,
+the limit that the trigger path beside the block is matched to. A larger
+shift would need a deeper delay line and break that limit. Because the sum
+saturates, an accumulator at 0x7FFF with a nominal delay of 0x0C0 gives
+shift 7, phase 255, not a wrapped shift.
+
+The accumulator does not depend on the samples, so the position of group g
+is ready at its edge 1, one cycle ahead of what the sample path needs.
+
+Coefficient tables
+~~~~~~~~~~~~~~~~~~
+
+Each coefficient c is 12 bits, two's complement, LSB 2^-11, with an even
+parity bit q (the 13 bits XOR to 0, so q is the XOR of c's bits). A kernel
+row holds the 12 taps of one phase, 156 bits in all, spread over the two
+macros of a bank:
+
+=========================== ===========================================
+bits                        contents
+=========================== ===========================================
+wide[12t+11 : 12t]          c_t, t = 0 .. 9
+wide[120+t]                 q_t, t = 0 .. 7
+narrow[11:0], narrow[23:12] c_10, c_11
+narrow[24+j]                q_(8+j), j = 0 .. 3
+narrow[31:28]               0
+=========================== ===========================================
+
+The same layout, as a 156-bit word, is ``row[155:0] = {narrow[27:0],
+wide[127:0]}``, which is what the engine reads back into the holding
+register. The row address is the kernel phase p.
+
+Each lane has two banks, A and B. Each bank is one 256x128 and one 256x32
+macro. At any time one bank is *active* and the other is the *shadow*. The
+active bank is read on every cycle at the lane's phase with its chip enable
+high. The shadow bank belongs to the calibration engine. The bank select is
+common to all four lanes and flips only by a swap. After reset bank A is
+active.
+
+The coefficient register at edge 4 takes the row of the active bank. Its
+parity is checked, and a mismatch on a valid group sets the lane's sticky
+parity-error flag (STATUS.LANE_PARITY_ERROR). The row is used as read; the
+check only reports.
+
+Multiplier lanes
+~~~~~~~~~~~~~~~~
+
+Each lane forms
+
+    sum = SUM_t c_t * w_t          (t = 0 .. 11, products exact, 22 bits)
+    y   = sat_16((sum + 32) >>> 6)
+
+so y carries 5 fractional bits more than the input: a unit-gain kernel maps
+an input sample v to y = 32 v, and an ideal unit sample (c_6 = 2047) gives
+y = (2047 v + 32) >>> 6. The sum needs 26 bits, and the pipeline splits the
+products over edges 5 and 6 and the adder tree over edges 7 and 8, with
+rounding and saturation at edge 9. ``corr_data[16k+15:16k]`` is lane k's y.
+
+Jitter estimator
+----------------
+
+The estimator runs on clk_half. It takes the lane-0 sample of every second
+group, mixes it with an NCO at the reference-tone frequency, accumulates
+the quadrature product over a block of 16 valid samples, and turns the
+result into a timing estimate by a first-order loop.
+
+Settings (registers): TONE_FREQ f (unsigned 16 bits, cycles per sample
+times 2^16), TONE_PHASE (the tone's phase at sample n = 0 of a run, 2^16 =
+one cycle), EST_SHIFT (loop gain as a right shift) and CTRL.EST_EN.
+TONE_FREQ, TONE_PHASE and EST_SHIFT can only be written while the corrector
+is stopped. CTRL.EST_EN is sampled when the corrector starts.
+
+Processed groups. The corrector starts at group g0 (see Run control), which
+enters the input register on a clk_quarter rising edge. The estimator looks
+at groups g0 + 2j, j = 0, 1, 2, ..., one every clk_half cycle, and takes
+x = x[4(g0 + 2j)], the lane-0 sample, with its group's validity.
+
+NCO. The NCO phase for processed group j is
+
+    phi(j) = TONE_PHASE + 8 j f        (16 bits, wrapping)
+
+It advances whether or not the group is valid.
+
+Mixing. With the current estimate E (16 bits signed, 8.8 samples):
+
+    idx  = (phi(j) + ((E * f) >>> 8))[15:8]
+    prod = x * SIN[idx]                (19 bits)
+
+where SIN[i] = floor(511 sin(2 pi i / 256) + 0.5) and COS[i] is defined the
+same way with cos. Only valid samples are accumulated. Invalid processed
+groups are skipped (the accumulator and the sample count hold).
+
+Blocks and the loop. A block accumulates Q = SUM prod over 16 valid
+samples (23 bits signed). At the end of a block
+
+    E_new = sat_16(E - (Q >>> EST_SHIFT))
+    S_new = sat_16(E_new - E) >>> 5      (sign-extended to 16 bits)
+
+Then the next three processed groups are not accumulated, whatever their
+validity, while the estimate settles, and the next block starts with the
+fourth processed group after the block's last one. All samples of a block
+are mixed with the same E, the one in force when the block started.
+
+Output to the phase generator. Let g_last be the group of the 16th valid
+sample of a block. The phase generator takes the update at group
+g_last + 12: acc(g_last + 12) = E_new, and S_new is the slope from then on.
+A block lasts at least 32 groups, so updates never overlap. The slope
+spreads the step over the 32 cycles of a block (S = step / 32).
+
+With CTRL.EST_EN low at the start, the estimator makes no update, E stays 0
+and the positions are the nominal delays alone.
+
+The sign convention: a sample taken late by d samples sees the tone ahead
+by 2 pi f d / 2^16, which makes Q negative and raises E, so that the
+position looks further back by d. The loop locks where the in-phase product
+is positive, and its gain per block is about 511 A 16 / 2 / 2^EST_SHIFT
+times the phase error, for a tone of amplitude A LSB.
+
+Calibration engine
+------------------
+
+The calibration engine runs on clk_quarter, with a core-domain capture
+stage. It executes one command at a time from the register file: kernel
+loads, swaps, calibration rounds, and read-backs into the holding register.
+STATUS.BUSY is high from the command's acceptance until it completes.
+
+Commands
+~~~~~~~~
+
+Commands are written to CMD with their parameters in CMD_ROWS, CMD_LANES
+and LOAD_COEF0 to LOAD_COEF5 (interface specification). A command written
+while STATUS.BUSY is high completes with ``apb_slverr`` and has no effect,
+except STOP.
+
+======= ==== =================================================================
+command code effect
+======= ==== =================================================================
+LOAD    1    writes one row, built from LOAD_COEF with parity, to rows FIRST
+             to LAST of every lane in LANES. While running it writes the shadow
+             banks only, while stopped both banks. CMD_LANES.INJECT inverts the
+             parity bit of tap 0 in the written rows (a test of the checks).
+SWAP    2    one bank swap (below)
+CAL     3    one calibration round over the lanes in LANES, in order 0 to 3
+READROW 4    reads row FIRST of lane LANE into HOLD: the shadow bank, or the
+             active bank if CMD_LANES.ACTIVE is set (only while stopped)
+READREC 5    reads capture record FIRST into HOLD
+STOP    6    ends a running round after the current lane's update pass B;
+             without a round it has no effect
+======= ==== =================================================================
+
+A command completes with ``apb_slverr`` and no effect when:
+LOAD has FIRST greater than LAST or an empty LANES; CAL is given while
+stopped, with STATUS.CAL_BLOCKED set, or with an empty LANES; READROW asks
+for the active bank while running; the code is 0 or 7.
+
+Kernel loading and the engine share the write path, so they never run
+together. The active bank's port is never taken from the datapath while the
+corrector runs. A load under traffic therefore writes the shadow banks, and
+software completes it with SWAP and the same LOAD again, after which both
+banks hold the new kernel. A load while stopped writes both banks at once
+and clears STATUS.CAL_BLOCKED.
+
+Bank swap
+~~~~~~~~~
+
+The engine raises a swap request and touches neither bank until it is
+acknowledged. The core domain takes the swap on one clk_core cycle for all
+four lanes: it flips the bank select at the address stage (edge 2) and one
+cycle later at the read-data mux (edge 4), so each corrected group uses
+one bank for all its taps. Groups before the swap use the old active bank,
+groups after it the new one, in every lane from the same group on. The core
+then acknowledges, and SWAP_COUNT increments.
+
+Calibration round
+~~~~~~~~~~~~~~~~~
+
+Between rounds every lane's shadow bank holds the same kernel as its active
+bank. A round serves the lanes in LANES one at a time, in order 0 to 3. For
+lane L:
+
+1. *Capture.* 256 records are taken, eight groups apart, each from one
+   group g of lane L (format below), and written to capture addresses 0 to
+   255 in order. A record is taken from groups the corrector processed
+   after the command was accepted.
+2. *Update pass A* on the shadow bank (below).
+3. *Swap*, as for SWAP.
+4. *Update pass B* on the new shadow bank, from the same, unchanged
+   capture buffer, which makes it equal to the new active bank again.
+
+MU_SHIFT, TONE_AMP, TONE_FREQ and the lane's NOM_DELAY are latched when the
+round starts and hold through the last pass B, so both passes use the same
+settings. STOP, and a LOAD (refused while busy), act only between lanes, after
+pass B.
+
+Capture record
+~~~~~~~~~~~~~~
+
+A record is 256 bits, stored across the four 256x64 capture macros at one
+address (macro m holds bits 64m+63 to 64m). All fields belong to the same
+group g of lane L:
+
+============= ========= =====================================================
+bits          field     contents
+============= ========= =====================================================
+119:0         window    w_t in bits 10t+9 to 10t, as registered at edge 4
+135:120       y         lane L's corrected sample of group g (edge 10)
+143:136       phase     p of lane L for group g
+146:144       shift     s of lane L for group g
+147           valid     corr_valid of group g
+163:148       estimate  acc(g)
+179:164       nco       TONE_PHASE + (4 (g - g0) + L) f, 16 bits wrapping
+181:180       lane      L
+255:182       zero
+============= ========= =====================================================
+
+A core-domain staging register holds each record until the engine writes
+it, one record every second clk_quarter cycle.
+
+Update pass
+~~~~~~~~~~~
+
+The reference for a record is the tone as the corrected sample should show
+it, delayed by the lane's nominal delay:
+
+    rphase = nco - ((NOM_DELAY_L * f) >>> 8)          (16 bits, wrapping)
+    ref    = (TONE_AMP * COS[rphase[15:8]]) >>> 9     (TONE_AMP unsigned)
+    e      = y - ref                                  (18 bits)
+
+For every row r that at least one valid record of the capture buffer has
+as its phase, the engine sums at full precision over those records
+
+    G_t = SUM e * w_t          (t = 0 .. 11, 36 bits)
+
+reads row r of the lane's shadow bank, checks its parity, and writes it
+back once with
+
+    c_t' = sat_12(c_t - ((G_t + h) >>> MU_SHIFT)),   h = 2^(MU_SHIFT-1), or 0 if MU_SHIFT = 0
+
+and fresh parity. Rows without a valid record are not touched. Records
+whose valid bit is 0 are skipped in both passes. Because each row is
+written once from the sum of all its records, an error that is small for
+each record still moves the coefficients once enough records agree, and
+the result does not depend on the order in which rows are visited.
+
+Parity error in a pass. If a row that the engine reads fails parity, the
+engine writes nothing back for it, ends the round at once without a
+further swap, sets STATUS.ENGINE_PARITY_ERROR with the lane and row, and
+sets STATUS.CAL_BLOCKED. Rows already written in that pass keep their new
+value, so the banks of that lane may differ. CAL is refused until a LOAD
+while stopped has rewritten both banks, which clears CAL_BLOCKED. Software
+reloads the whole kernel that way.
+
+Run control
+~~~~~~~~~~~
+
+CTRL.RUN starts and stops the corrector. The core takes a change of RUN only
+on a clk_core edge that is also a clk_quarter rising edge, so the first
+running group g0 always enters the input register on such an edge. While
+stopped, groups are invalid, ``corr_valid`` is 0, acc is 0 and the
+estimator is held in its starting state. RUN cannot change while
+STATUS.BUSY is high (the write completes with ``apb_slverr``).
+
+Clocks
+------
+
+========== ============================================ =========== ==================
+clock      source                                       func period shift period
+========== ============================================ =========== ==================
+clk_core   port clk_core, south edge                    709.2 ps    5.0 ns
+clk_half   clock gate in clkgen, open every 2nd cycle   1418.4 ps   equals clk_core
+clk_quarter clock gate in clkgen, open every 4th cycle  2836.8 ps   equals clk_core
+pclk       port pclk, west edge, asynchronous           10 ns       5.0 ns
+========== ============================================ =========== ==================
+
+The dividers are a two-bit counter on clk_core and two integrated clock
+gates. The counter is cleared by the synchronized core reset and counts on
+every clk_core edge after it. The clk_half gate passes the next clk_core
+edge when the counter is odd, and the clk_quarter gate when it is 3. Each
+divided clock is therefore a pulse half a core period wide, its edges come
+through the same kind of cell as clk_core's, and every clk_quarter edge is
+also a clk_half edge. The generated clocks are defined on the gate outputs
+with ``-edges {1 2 5}`` and ``-edges {1 2 9}`` of clk_core.
+
+clk_core's own tree starts with an always-open gate of the same cell, so
+the three trees match from the root. Its enable is the inverse of
+test_mode and its test enable is test_mode, which keeps it open in both
+modes. We do not tie the enable high, because the timer passes no edge
+through this cell when its enable is a constant.
+
+In test mode the divider gates' test enable (test_mode) holds them open, so
+the divided trees carry clk_core through the same cells, and the shift SDC
+defines only clk_core and pclk. No port is on a divided clock.
+
+All paths between clk_core and the divided clocks are timed at their
+default edge relation, one core period. A multicycle path is added only
+where a placed report needs it and the RTL holds the data with an enable,
+with its reason written beside it and an assertion in the testbench.
+Paths between pclk and the rest go through synchronizers and a four-phase
+handshake, bounded by set_max_delay with the hold side false.
+
+Tree targets: insertion delay at most 380 ps for clk_core and 450 ps for
+the divided clocks, from the clk_core port; skew at most 60 ps inside each
+domain and between clk_core and each divided clock at crossing registers.
+The port registers (ADC input, corrected output, through-bus) form one skew
+group within 25 ps of a common arrival at every corner, because sign-off
+holds them to 5% of the period (35.5 ps) about their mean. The coefficient
+macros hang on the core register tree.
+
+Unit clock gates serve the jitter estimator (open while the corrector runs
+with the estimator enabled), the calibration engine's clk_quarter logic
+(open while a command is busy) and the capture stage (open while a capture
+runs). Their test enable is scan_en. While the core reset is asserted they
+are held open.
+
+Resets
+------
+
+rst_core_n resets clk_core, clk_half and clk_quarter logic. presetn resets
+the pclk logic. Both are active low and asynchronous at the pins, and each
+goes through a two-flop synchronizer on its own clock and is then used as a
+synchronous reset. The through-bus stages have no reset (below).
+
+Core reset sequence. Let edge P be the first clk_core edge at which the
+synchronizer's first stage samples rst_core_n high. Then:
+
+=========== ====================================================================
+edge        event
+=========== ====================================================================
+P+1         second stage high
+P+2         divider counter leaves 0 (first count)
+P+3         first clk_half edge (then every 2nd edge)
+P+5         first clk_quarter edge (then every 4th edge)
+P+2 .. P+9  core, half and quarter domain resets still asserted (8 core cycles)
+P+10        first clk_core edge out of reset for all three domains
+P+11        first clk_half edge out of reset
+P+13        first clk_quarter edge out of reset
+=========== ====================================================================
+
+Every divided register therefore sees at least two edges of its own clock
+in reset (clk_quarter at P+5 and P+9), and no domain leaves reset while
+another that it samples is still in reset. While the synchronized reset is
+asserted the divider counter is 0 and the divided clocks are stopped.
+
+In reset, and while rst_core_n is low:
+
+- ADC groups are dropped, ``corr_valid`` and ``corr_data`` are 0;
+- the engine's chip enables on the shadow banks and capture macros are low;
+- the unit clock gates are open;
+- the register file's core registers return to their reset values, the
+  corrector is stopped (RUN = 0), bank A is active, and any command is
+  abandoned;
+- an APB access to a core register completes with ``apb_slverr`` and no
+  effect.
+
+A core reset can cut a calibration round between its passes, leaving a
+lane's banks different. The corrector therefore leaves reset stopped, and
+software reloads both banks (LOAD while stopped) before it runs again.
+
+The through-bus. The two trace_pipe stages have no reset, so the bus keeps
+its fixed two-cycle crossing whenever clk_core runs, also while this
+channel's core is in reset. The bus has no valid or ready, and a reset of
+the corrector must not drop the trace controller's words.
+
+presetn alone resets the APB side: the slave returns to idle and any access
+in progress is dropped without a response. The core keeps its registers
+and its state. A core-side handshake in progress returns to idle when it
+sees the request fall.
+
+Minimum lengths, derived from what each reset must clear:
+
+- rst_core_n: 64 clk_core cycles (45 ns). It must reach the core through
+  two synchronizer stages and be seen by the pclk side, whose in-reset
+  flag passes two pclk synchronizer stages (up to 30 ns with a 10 ns pclk),
+  so that a pending access is aborted before the core leaves reset.
+- presetn: 4 pclk cycles (two synchronizer stages, one cycle of reset, and
+  one of margin).
+
+Both may be asserted together, in any order and overlap.
+
+Modes and test
+--------------
+
+There are two modes. In func, test_mode and scan_en are 0. In shift both
+are 1, the divider gates and the unit gates are open, and every flop shifts
+at 5 ns. Every flop is a scan flop. Eight chains run from scan_in[i] to
+scan_out[i]: chains 0 to 6 carry the clk_core family and chain 7 the pclk
+flops. The chains are stitched by location after the first global
+placement. No chain ends on a synchronizer's first stage. The RTL drives
+scan_out with 0, and the layout flow rewires it.
+
+Memories
+--------
+
+============== ===== ======================================== ===========
+macro          count use                                      clock
+============== ===== ======================================== ===========
+fakeram_256x128  8   taps 0-9 and parity 0-7, banks A and B    clk_core
+fakeram7_256x32  8   taps 10-11 and parity 8-11, banks A and B clk_core
+fakeram_256x64   4   capture buffer, one record at one address clk_quarter
+============== ===== ======================================== ===========
+
+Every macro sits behind a wrapper (sram_256x128, sram_256x32, sram_256x64).
+They are single-port, with a full-word write and no mask. Their read data
+is unknown while the chip enable is low, and their timing views are
+typical-only, so sign-off derates them by 10%. The kit's simulation models
+OR each write into the stored word, so no bit could be cleared. We
+simulate with our own models of the three macros, which overwrite the word,
+give unknown read data while the chip enable is low and spoil the whole
+array on an unknown address or write enable. They are named to sign-off as
+the macros' models. Timing figures that rest on the macros' views are
+estimates.
+
+The coefficient macros stay on clk_core in both roles. The engine drives
+the shadow bank's address, data, write enable and chip enable from
+clk_quarter registers placed in the lane, and reads it back into
+clk_quarter registers there. These registers hold their values for a whole
+clk_quarter cycle, so the macro repeats the same read or write on each of
+the four clk_core edges, which changes nothing.
+
+Floorplan
+---------
+
+The macros take 16,854 um2 (eight 16.72 x 84.0, eight 8.36 x 42.0, four
+16.72 x 42.0). The outline is a rectangle twice as wide as it is tall, at
+62% starting utilization (cells and macros over the core). It is computed
+from the first synthesis and frozen at RTL freeze.
+
+::
+
+            north edge: corr_data (lane k above channel k), corr_valid
+ +---+------+---+------+------+---+------+---------+------+---+------+------+---+------+---+
+ |   | A128 |   | B128 | A128 |   | B128 | CAP CAP | A128 |   | B128 | A128 |   | B128 |   |
+ | W |------|ch0|------|------|ch1|------| CAP CAP |------|ch2|------|------|ch3|------| E |
+ |   | A32  |   | B32  | A32  |   | B32  | cal_eng | A32  |   | B32  | A32  |   | B32  |   |
+ |   |      |   |      |      |   |      | jit_est |      |   |      |      |   |      |   |
+ |   +------+---+------+------+---+------+ phase   +------+---+------+------+---+------+   |
+ |   |  lane 0 window  |  lane 1 window  | window  |  lane 2 window  |  lane 3 window  |   |
+ +---+-----------------+-----------------+ clkgen  +-----------------+-----------------+---+
+            south edge: clk_core, rst_core_n, adc_data, adc_valid (centre)
+ W: trc_in_data, APB, through-bus stage 1        E: trc_out_data, through-bus stage 2
+
+Each lane is a column about 62 um wide. Its bank A macros stand on the
+column's west side, mirrored so that their pins face east, and its bank B
+macros on the east side, unmirrored, so that their pins face west. The
+channel between them, about 28 um wide, holds the bank select, the
+coefficient register, the parity check, the multipliers, the adder tree
+and the output register, which sits at the north edge under the lane's
+corr_data pins. The tap select and window register sit at the foot of the
+column. The centre column, about 45 um wide, holds from the south clkgen at
+the clock entry, the input register and delay line, the phase generator,
+the jitter estimator, the calibration engine and the four capture macros.
+The through-bus flops stand at the west and east edges, and the bus
+crosses on M6 over the upper part of the columns, with its repeaters in the
+lane channels and away from the sample distribution at the foot. The APB
+slave sits at the west edge.
+
+Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps
+on M5 and M6 that also reach the macros' M4 pins, and a mesh on M8 and M9
+that carries the block's supply pins. Static IR drop must stay within 3%
+per rail with 2.5 mW per 256x128, 1.2 mW per 256x32 and 1.5 mW per 256x64
+macro.
+
+Budgets
+-------
+
+Read path. A macro's clock-to-output is 218 ps in its typical view, 240 ps
+with the 10% derate. The coefficient register sits at the macro pins, so
+the read path has 709.2 - 240 - 20 (uncertainty) - setup of about 25 ps,
+some 420 ps, for the bank mux and the wire from the read-data pins, which
+lie in the lower 37 um of the 84 um macro edge.
+
+Sample fan-out. Each sample of the input register and delay line feeds up
+to 48 multiplier inputs across the four lanes (12 taps times four lanes,
+through the tap select). The tap select and window register sit at the
+foot of each column, so the fan-out is spread over one cycle (edge 3 to
+edge 4) and the multipliers take a registered window.
+
+Ports. ADC inputs have 280 ps of the period outside the block, leaving
+409 ps to the input register; corrected outputs 320 ps, leaving 369 ps
+from the output register; the through-bus 390 ps in and 355 ps out around
+its two stages; APB 4 ns each way on pclk.
+
+Sizes. The cell count is taken at the first synthesis and TAPS is set to
+come nearest 80,000 placed instances; the implementation record gives the
+figures.
+
+Verification
+------------
+
+The Python reference model (model/) is bit-exact for the datapath, the
+phase generator, the estimator and the update pass, and writes the vectors
+in tests/cases/. The self-checking testbench is written from this
+specification and the interface specification. Its runs and what each
+covers are listed in the testbench's plan and in the design review record.
