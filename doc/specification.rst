@@ -74,8 +74,8 @@ running (CTRL.RUN, see below) when it entered the input register. Group g's
 window reaches groups g-4 to g+2 (see Sample window), so corrected group g
 is valid only when all seven groups g-4 to g+2 were valid. ``corr_valid`` is
 high with the corrected group exactly then, and ``corr_data`` is 0 whenever
-``corr_valid`` is 0. After a gap in ``adc_valid``, ``corr_valid`` returns
-seven groups after the first valid group, once the window has refilled. The
+``corr_valid`` is 0. After a gap in ``adc_valid``, the first valid corrected group is the fifth
+valid group (g_first + 4), once its seven-group window has refilled. The
 delay line shifts on every cycle whatever the validity.
 
 Sample window
