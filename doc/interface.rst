@@ -20,7 +20,7 @@ trc_in_data        in    128    clk_core     trace-memory through-bus, west edge
 trc_out_data       out   128    clk_core     trc_in_data two clk_core cycles later, east edge
 pclk               in    1                   APB clock, 100 MHz, asynchronous to clk_core
 presetn            in    1      async        APB reset, active low
-apb_addr           in    12     pclk         byte address; bits 1:0 are ignored
+apb_addr           in    12     pclk         byte address of a 32-bit register
 apb_sel            in    1      pclk         APB select
 apb_enable         in    1      pclk         APB access phase
 apb_write          in    1      pclk         1 for a write
@@ -76,8 +76,11 @@ completes at once with ``apb_slverr``.
 Register map
 ------------
 
-Addresses are byte offsets. Unmapped addresses complete with
-``apb_slverr``. Reserved bits read 0 and ignore writes. All core registers
+Addresses are byte offsets of 32-bit registers. Unmapped and unaligned
+addresses (bits 1:0 not 0) complete with ``apb_slverr``. The slave does not
+read ``apb_enable``: it starts a transfer on the first cycle that
+``apb_sel`` is high and answers in the following cycles, which by the
+protocol are the access phase. Reserved bits read 0 and ignore writes. All core registers
 reset to 0 with the core reset.
 
 ======= ============== ==== ====================================================
