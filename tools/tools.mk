@@ -1,0 +1,17 @@
+# Tools of the flow and how they are called. Only this folder names them.
+
+# Synthesis: gatesyn runs the Tcl script with the build folder as its argument.
+SYNTH ?= gatesyn
+SYNTH_RUN = $(SYNTH) --run-record $(LOGS)/synth.run.json tools/synth.tcl
+
+# Place and route: laypnr runs OpenROAD's Tcl. Eight threads, pinned to the first eight cores.
+PNR ?= laypnr
+PNR_CPUS ?= 0-7
+PNR_RUN = taskset -c $(PNR_CPUS) $(PNR) -exit
+
+# Pictures: OpenROAD's viewer, drawn off screen from a stage's DEF.
+VIEWER ?= openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
+
+# Sign-off
+SIGNOFF ?= signoff
