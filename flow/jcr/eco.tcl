@@ -1,0 +1,2 @@
+# Mbira-JCR ECO rounds on the routed database
+# No ECO has been needed yet.

@@ -1,0 +1,214 @@
+# Mbira-JCR floorplan: outline, macros, rows and taps, power grid and pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+proc to_grid {value step {round floor}} {
+    if {$round eq "ceil"} {
+        return [expr {ceil($value / $step - 1e-6) * $step}]
+    }
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Outline
+# The core holds the synthesized cells and the macros at the starting utilization, twice as wide as tall.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [to_grid [expr {sqrt($core_area * $aspect)}] [expr {2 * $row_height}]]
+set core_width [to_grid [expr {$core_area / $core_height}] $site_width]
+puts [format "Floorplan: cells %.0f um2 + macros %.0f um2 = %.0f um2, at %.0f%% a core of %.0f um2" \
+    $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $utilization}] $core_area]
+puts [format "Floorplan: core %.3f x %.3f um (%.0f um2), die margin %.2f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] $core_margin]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Columns
+# Four lane columns, two each side of the centre column, and the west and east edge strips for the
+# through-bus registers and the APB slave. The lane channel gives way first where the core is narrow.
+set wide_width 16.72
+set wide_height 84.0
+set narrow_width 8.36
+set narrow_height 42.0
+set capture_width 16.72
+set capture_height 42.0
+set centre_width [to_grid 45.0 $site_width]
+set edge_least 4.32
+set macro_gap 2.16
+set lane_channel [expr {($core_width - $centre_width - 2 * $edge_least) / 4 - 2 * $wide_width}]
+set lane_channel [to_grid [expr {min(28.08, $lane_channel)}] $site_width]
+if {$lane_channel < 20.0} {
+    error "core of $core_width um leaves lane channels of $lane_channel um"
+}
+set lane_width [to_grid [expr {2 * $wide_width + $lane_channel}] $site_width]
+set edge_width [to_grid [expr {($core_width - 4 * $lane_width - $centre_width) / 2}] $site_width]
+set centre_left [expr {$core_left + $edge_width + 2 * $lane_width}]
+proc lane_left {lane} {
+    set left [expr {$::core_left + $::edge_width + $lane * $::lane_width}]
+    if {$lane >= 2} {
+        set left [expr {$left + $::centre_width}]
+    }
+    return $left
+}
+puts [format "Floorplan: lane columns %.2f um (channel %.2f), centre %.2f um, edges %.2f um" \
+    $lane_width $lane_channel $centre_width $edge_width]
+
+# Macros
+# Bank A stands on the column's west side mirrored, bank B on its east side, so that both face their pins
+# (all on one long edge) into the channel. The 256x128 macros sit at the top with the 256x32 below them,
+# pin edges in line. Macro widths are no multiple of the site, so a macro on the west side of its column
+# rounds up onto the placement grid and one on the east side rounds down.
+proc place_sram {master pattern x y orient {round floor}} {
+    set cells [get_cells -quiet -filter "ref_name == $master" $pattern]
+    if {[llength $cells] != 1} {
+        error "expected one $master at $pattern, found [llength $cells]"
+    }
+    set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    set x [to_grid [expr {$x - $::core_left}] $::site_width $round]
+    set y [to_grid [expr {$y - $::core_bottom}] $::row_height]
+    place_macro -macro_name [$inst getName] -orientation $orient -exact \
+        -location [list [expr {$::core_left + $x}] [expr {$::core_bottom + $y}]]
+    $inst setPlacementStatus FIRM
+}
+
+set wide_top [expr {$core_top - $wide_height}]
+set narrow_top [expr {$wide_top - $macro_gap - $narrow_height}]
+for {set lane 0} {$lane < 4} {incr lane} {
+    set left [lane_left $lane]
+    set right [expr {$left + $lane_width}]
+    set bank u_coef$lane/u_bank
+    place_sram fakeram_256x128 ${bank}_a_wide/* $left $wide_top MY ceil
+    place_sram fakeram7_256x32 ${bank}_a_narrow/* [expr {$left + $wide_width - $narrow_width}] $narrow_top MY ceil
+    place_sram fakeram_256x128 ${bank}_b_wide/* [expr {$right - $wide_width}] $wide_top R0
+    place_sram fakeram7_256x32 ${bank}_b_narrow/* [expr {$right - $wide_width}] $narrow_top R0
+}
+
+# The capture buffer is a 2 x 2 block at the top of the centre column, pins facing its own channel.
+set capture_lower [expr {$core_top - 2 * $capture_height - $macro_gap}]
+set capture_upper [expr {$core_top - $capture_height}]
+set centre_right [expr {$centre_left + $centre_width}]
+set capture_east [expr {$centre_right - $capture_width}]
+place_sram fakeram_256x64 u_cal/u_capture0/* $centre_left $capture_upper MY ceil
+place_sram fakeram_256x64 u_cal/u_capture1/* $capture_east $capture_upper R0
+place_sram fakeram_256x64 u_cal/u_capture2/* $centre_left $capture_lower MY ceil
+place_sram fakeram_256x64 u_cal/u_capture3/* $capture_east $capture_lower R0
+
+# Every macro of the netlist has its place.
+set unplaced [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
+    $inst getName
+}]
+if {[llength $unplaced]} {
+    error "macros left unplaced: $unplaced"
+}
+
+# Rows and taps
+# Rows are cut a halo away from every macro, which keeps cells off the macro edges.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 at the default 66 nm pitch break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# And so do those between M8 and M9 at theirs.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The core's M5 straps cross the macros, whose supply pins are M4 bars across their full width.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# Pins
+# Each interface keeps to its own edge. corr_data of lane k lies above that lane's channel, the ADC
+# samples and the clock enter at the centre of the south edge, and the through-bus crosses high up.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set left [expr {[lane_left $lane] + $wide_width}]
+    set right [expr {$left + $lane_channel}]
+    set bits {}
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+        lappend bits corr_data\[$bit\]
+    }
+    set_io_pin_constraint -pin_names $bits -region top:$left-$right
+    set_io_pin_constraint -pin_names $bits -group -order
+}
+set_io_pin_constraint -pin_names [concat corr_valid [lmap bit {0 1 2 3 4 5 6 7} { set bit scan_out\[$bit\] }]] \
+    -region top:$centre_left-$centre_right
+
+set adc_pins [list clk_core rst_core_n adc_valid]
+for {set bit 0} {$bit < 40} {incr bit} {
+    lappend adc_pins adc_data\[$bit\]
+}
+set_io_pin_constraint -pin_names $adc_pins -region bottom:$centre_left-$centre_right
+
+set test_pins [list test_mode scan_en]
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend test_pins scan_in\[$bit\]
+}
+set test_left [lane_left 1]
+set_io_pin_constraint -pin_names $test_pins -region bottom:$test_left-[expr {$test_left + $lane_width}]
+
+set bus_bottom [expr {$narrow_top + 0.5 * $narrow_height}]
+set trc_in_pins {}
+set trc_out_pins {}
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend trc_in_pins trc_in_data\[$bit\]
+    lappend trc_out_pins trc_out_data\[$bit\]
+}
+set_io_pin_constraint -pin_names $trc_in_pins -region left:$bus_bottom-$core_top
+set_io_pin_constraint -pin_names $trc_out_pins -region right:$bus_bottom-$core_top
+
+set apb_pins [list pclk presetn apb_sel apb_enable apb_write apb_ready apb_slverr]
+foreach {name width} {apb_addr 12 apb_wdata 32 apb_rdata 32} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend apb_pins $name\[$bit\]
+    }
+}
+set_io_pin_constraint -pin_names $apb_pins -region left:$core_bottom-[expr {$bus_bottom - 2.0}]
+
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
+    -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# Every port has a pin on its own edge.
+set unplaced [lmap term [$block getBTerms] {
+    if {[llength [$term getBPins]] && [[lindex [$term getBPins] 0] getPlacementStatus] ne "NONE"} continue
+    $term getName
+}]
+if {[llength $unplaced]} {
+    error "ports without a pin: $unplaced"
+}

@@ -1,0 +1,70 @@
+# Mbira-JCR block settings, by stage
+
+# Design
+set design jcr
+set top jcr
+set rtl_files [lsort [glob rtl/*.sv]]
+set flow_sdc constraints/jcr.sdc
+set build_dir build/$design
+set threads 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+
+# Threshold flavours, the first for the clock tree and the taps.
+# SLVT is left out because the specification caps it at a quarter of the cells.
+set vt_flavours {R L}
+set vt_names {R RVT L LVT SL SLVT}
+
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+# Macros
+set macros {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
+set macro_lefs [lmap macro $macros { set macro $lef_dir/$macro.lef }]
+set macro_libs [lmap macro $macros { set macro $lib_dir/$macro.lib }]
+
+# Corners
+# The macros have one typical view, which serves at every corner.
+proc corner_libs {corner} {
+    set libs {}
+    foreach flavour $::vt_flavours {
+        set vt [dict get $::vt_names $flavour]
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+        }
+        lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    concat $libs $::macro_libs
+}
+set corners {SS FF}
+set slow_corner SS
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and the scan cells and clock gates are placed only on purpose.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# Floorplan
+set utilization 0.62
+set aspect 0.5
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set pin_layers {horizontal M4 vertical M5}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.70
+set setup_margin 0
