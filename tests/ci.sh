@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# The project's test command: function, own checks, the flow at full size and the early sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
+# Verdict lines that count: SIGNOFF OPEN or PARTIAL pass, anything else fails
+signoff_step() {
+    local out=$1
+    shift
+    local log="build/ci/$(basename "$out").log"
+    mkdir -p build/ci
+    signoff run signoff/jcr.toml "$@" --out "$out" >"$log" 2>&1
+    local status=$?
+    tail -n 40 "$log"
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ $status -eq 0 ]
+}
+
+step model python3 -m pytest -q tests/test_model.py
+step vectors python3 model/make_vectors.py --check
+step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step divider-phase bash tests/run_divider_phase.sh
+step reset-xcheck bash tests/run_reset_xcheck.sh
+step flow make place
+step early signoff_step build/signoff/ci-early --early build/jcr/place.def
+step floorplan-scan bash tests/run_checks.sh build/jcr/floorplan.def build/jcr/place.def build/jcr/place.v build/jcr/scan_chains.txt
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
