@@ -41,7 +41,7 @@ step divider-phase bash tests/run_divider_phase.sh
 step reset-xcheck bash tests/run_reset_xcheck.sh
 step flow make place
 step early signoff_step build/signoff/ci-early --early build/jcr/place.def
-step floorplan-scan bash tests/run_checks.sh build/jcr/floorplan.def build/jcr/place.def build/jcr/place.v build/jcr/scan_chains.txt
+step floorplan-scan bash tests/run_checks.sh build/jcr/scan_swap.def build/jcr/place.def build/jcr/place.v build/jcr/scan_chains.txt
 
 echo
 for name in "${failures[@]}"; do

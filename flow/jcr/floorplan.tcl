@@ -14,10 +14,15 @@ proc to_grid {value step {round floor}} {
 
 # Outline
 # The core holds the synthesized cells and the macros at the starting utilization, twice as wide as tall.
+# Flops count at the size of their scan twins, which the scan swap puts in before placement starts.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.+)$} [$master getName] -> drive flavour]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
