@@ -620,7 +620,13 @@ module cal_engine (
             done_map[row] <= 1'b1;
         end
 
-        if (state == READ_ROW && step == 2'd2) begin
+    end
+
+    // Holding register, read back over APB
+    always_ff @(posedge engine_clk) begin
+        if (quarter_rst) begin
+            hold_data <= '0;
+        end else if (state == READ_ROW && step == 2'd2) begin
             hold_data <= {100'd0, lane_rdata};
         end else if (state == READ_RECORD && step == 2'd1) begin
             hold_data <= capture_rdata;
