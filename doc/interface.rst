@@ -169,9 +169,12 @@ rst_core_n is asserted                   and completes the access with apb_slver
 access that starts in the first cycles   apb_slverr while CORE_IN_RESET is still set (it clears 2
 after the core leaves reset              to 3 pclk cycles after the core leaves reset), otherwise
                                          a normal access; each outcome is whole
-presetn asserted during an access        the access is dropped without a response; a write may or
-                                         may not have taken effect in the core, and nothing else
-                                         changes there; the core side returns to idle
+presetn asserted during an access        presetn acts after its two-stage synchronizer: an access
+                                         that completes on the first two pclk edges after presetn
+                                         falls completes normally, a later one is dropped without a
+                                         response; a write may or may not have taken effect in the
+                                         core, nothing else changes there, and the core side returns
+                                         to idle
 access in the first cycle after presetn  a normal access
 is released
 swap during a LOAD                       cannot happen: SWAP is refused while BUSY

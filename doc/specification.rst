@@ -483,8 +483,9 @@ its fixed two-cycle crossing whenever clk_core runs, also while this
 channel's core is in reset. The bus has no valid or ready, and a reset of
 the corrector must not drop the trace controller's words.
 
-presetn alone resets the APB side: the slave returns to idle and any access
-in progress is dropped without a response. The core keeps its registers
+presetn alone resets the APB side: two pclk edges after it falls (its
+synchronizer) the slave returns to idle, and an access still in progress
+then is dropped without a response. The core keeps its registers
 and its state. A core-side handshake in progress returns to idle when it
 sees the request fall.
 
