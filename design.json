@@ -21,27 +21,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.70922, "target_ns": 0.70922},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.70922,
+      "target_ns": 0.70922
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jcr_tb",
-    "files": ["tb/jcr_model_pkg.sv", "tb/jcr_tb.sv"],
+    "files": [
+      "tb/jcr_model_pkg.sv",
+      "tb/jcr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 13,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=phase",
+      "+test=capture",
+      "+test=swap",
+      "+test=cal",
+      "+test=cal_reset",
+      "+test=parity",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jcr_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/jcr/setup.tcl", "sdc": ["constraints/jcr_func.sdc"]},
-  "goal": {"figure": "samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/jcr/setup.tcl",
+    "sdc": [
+      "constraints/jcr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -89,3 +89,9 @@ input_ns = [0.0, 0.28]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.28]
+
+# Activity for power: the testbench's sustained workload, over its traffic window
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
