@@ -25,10 +25,11 @@ R3   A load to both banks took the active bank's only port   high     Under traf
                                                                       stopped
 R4   The kit's SRAM models OR each write into the word, so   high     Own overwrite models of the three macros, named to sign-off   test=swap (READROW after a
      no bit can be cleared                                            as the macros' models                                         clearing overwrite)
-R5   Core logic left reset before the divided domains were   high     The divider starts first, all three domain resets are held    test=resets,
-     clocked                                                          8 more core cycles and released together, chip enables low    divider-phase simulation,
-                                                                      and unit gates open in reset                                  four-state reset simulation
-R6   Gaps in adc_valid fed invalid samples into the kernels  high     Each record keeps its window's valid bit, both passes skip    test=capture, test=calibrate
+R5   Core logic left reset before the divided domains were   high     The divider starts first, all three domain resets are held    test=reset_both,
+     clocked                                                          8 more core cycles and released together, chip enables low    test=cal_reset,
+                                                                      and unit gates open in reset                                  divider-phase simulation,
+                                                                                                                                    four-state reset simulation
+R6   Gaps in adc_valid fed invalid samples into the kernels  high     Each record keeps its window's valid bit, both passes skip    test=capture, test=cal      
      and the estimator                                                invalid records, the estimator holds on invalid groups
 R7   The lane position could run past the delay line         high     The position is saturated to shift 0 to 7, derived from the   test=phase
                                                                       latency budget
@@ -48,10 +49,10 @@ Second review
 ==== ======================================================= ======== ============================================================= ===========================
 id   failing case                                            severity fix                                                           covered by
 ==== ======================================================= ======== ============================================================= ===========================
-S1   With all 256 records on one row and updates rounded to  high     For each row the updates of all its records are summed at     test=calibrate
+S1   With all 256 records on one row and updates rounded to  high     For each row the updates of all its records are summed at     test=cal      
      12 bits per record, an error below about 9% of the               full precision and the row is written once; pass B does the
      tone changes no tap and calibration stalls                       same
-S2   A core reset turned the trace controller's words into   high     The two through-bus stages have no reset, so the bus keeps    test=resets
+S2   A core reset turned the trace controller's words into   high     The two through-bus stages have no reset, so the bus keeps    test=core_reset
      zeros, with no flow control to notice                            its two-cycle crossing whenever clk_core runs
 S3   The LMS write-back regenerated parity from a corrupted  high     The engine checks parity on every row it reads; on an error   test=parity
      coefficient, hiding it for good                                  it writes nothing, reports lane and row, ends the round
@@ -60,7 +61,8 @@ S3   The LMS write-back regenerated parity from a corrupted  high     The engine
 S4   The plan did not say what the phase accumulator adds,   medium   The estimator sends an absolute timing and a per-cycle        test=phase
      so the estimator, the phase generator and the model              slope; the select loads the timing at each update (at group
      could each read the signal differently                           g_last + 12) and the add applies the slope between updates
-S5   A setting changed between the passes of a round left    medium   MU_SHIFT, TONE_AMP, TONE_FREQ and the lane's nominal delay    test=calibrate
+S5   A setting changed between the passes of a round left    medium   MU_SHIFT, TONE_AMP, TONE_FREQ and the lane's nominal delay    test=cal      
      the two banks permanently different                              are latched at the start of a round; STOP and loads act only
                                                                       after pass B
 ==== ======================================================= ======== ============================================================= ===========================
+
