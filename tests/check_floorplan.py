@@ -364,7 +364,7 @@ def check_scan(report, design, masters):
         master = design["components"][instance]["master"]
         if re.match(r"(BUF|HB)", master):
             return 0
-        if master.startswith("INV"):
+        if re.match(r"(INV|CKINVDC)", master):
             return 1
         return None
 
