@@ -94,9 +94,14 @@ set_output_delay {*}$pclk_edge -min $apb_budget $apb_outputs
 set test_budget [expr {0.4 * $core_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set test_inputs [concat [get_ports {test_mode scan_en}] $core_scan_in]
-set_input_delay {*}$core_edge -max $test_budget $test_inputs
-set_input_delay {*}$core_edge -min 0 $test_inputs
+set_input_delay {*}$core_edge -max $test_budget $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+# test_mode and scan_en fan out to every scan flop and clock gate, and scan_en also reaches the pclk
+# flops, whose crossing bound is one core period. The tester settles both well before the first shift
+# edge, so they get a fifth of the period outside the block and the rest for their buffer trees.
+set control_budget [expr {0.2 * $core_period}]
+set_input_delay {*}$core_edge -max $control_budget [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en}]
 set_output_delay {*}$core_edge -max $test_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$pclk_edge -max $apb_budget [get_ports {scan_in[7]}]
