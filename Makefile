@@ -10,17 +10,21 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place pictures early ci clean-flow
+.PHONY: all flow synth floorplan place cts global_route route final gds pictures clock-report early ci clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
 
-# The flow runs as far as its stages reach today: synthesis to detailed placement.
-flow: place pictures
+flow: gds pictures
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(LOGS):
 	mkdir -p $@
@@ -45,8 +49,44 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(STAGES)/scan_stitch.tcl fl
 $(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(STAGES)/place.tcl
 	$(PNR_RUN) $(STAGES)/place.tcl > $(LOGS)/place.log 2>&1
 
-# Pictures of the floorplan and the placement
-pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(STAGES)/cts.tcl flow/jcr/clock.tcl
+	$(PNR_RUN) $(STAGES)/cts.tcl > $(LOGS)/cts.log 2>&1
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAGES)/global_route.tcl
+	$(PNR_RUN) $(STAGES)/global_route.tcl > $(LOGS)/global_route.log 2>&1
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAGES)/detail_route.tcl
+	$(PNR_RUN) $(STAGES)/detail_route.tcl > $(LOGS)/detail_route.log 2>&1
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(STAGES)/finish.tcl
+	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
+
+# GDS merge of the final DEF with the cells' layouts, in KLayout
+KLAYOUT ?= klayout
+setting = $(shell echo 'source flow/jcr/setup.tcl; puts [join $(1)]' | tclsh)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stages/gds.py
+	$(KLAYOUT) -zz -rd source=$(BUILD)/final.def -rd out=$@ \
+	    -rd tech=$(call setting,$$platform_dir/KLayout/asap7.lyt) \
+	    -rd lefs="$(call setting,[concat $$tech_lef $$cell_lefs $$macro_lefs])" \
+	    -rd gds="$(call setting,$$cell_gds)" \
+	    -r flow/stages/gds.py > $(LOGS)/gds.log 2>&1
+
+# Clock tree figures at both corners and in both modes, of the tree (or CLOCK_STAGE=route, final)
+CLOCK_STAGE ?= cts
+clock-report: $(BUILD)/$(CLOCK_STAGE).odb
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        log=$(LOGS)/clock_report_$(CLOCK_STAGE)_$${mode}_$$corner.log; \
+	        STAGE=$(CLOCK_STAGE) MODE=$$mode CORNER=$$corner $(PNR_RUN) tests/clock_report.tcl > $$log 2>&1 || status=1; \
+	        grep -E '^(Clock trees|FAIL|clock report)|(PASS|FAIL)$$' $$log; \
+	    done; \
+	done; \
+	exit $$status
+
+# Pictures of the floorplan, the placement and the routed block
+pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 	STAGE=$* $(VIEWER_RUN) $(STAGES)/picture.tcl > $(LOGS)/picture_$*.log 2>&1

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
+set macro_pin_pitch 0.048
 
 proc to_grid {value step {round floor}} {
     if {$round eq "ceil"} {
@@ -88,10 +89,18 @@ proc place_sram {master pattern x y orient {round floor}} {
         error "expected one $master at $pattern, found [llength $cells]"
     }
     set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    # A west-side macro stands one site in from its column edge. The east-side macro of the column to
+    # its west ends 20 nm short of that edge, which breaks the M4 spacing between their obstructions.
+    if {$round eq "ceil"} {
+        set x [expr {$x + $::site_width}]
+    }
     set x [to_grid [expr {$x - $::core_left}] $::site_width $round]
     set y [to_grid [expr {$y - $::core_bottom}] $::row_height]
+    # The macros' M4 pins lie on the M4 tracks only when the macro stands on a multiple of their pitch,
+    # so the row position is rounded down once more. Off the tracks the router finds no way into them.
+    set y [to_grid [expr {$::core_bottom + $y}] $::macro_pin_pitch]
     place_macro -macro_name [$inst getName] -orientation $orient -exact \
-        -location [list [expr {$::core_left + $x}] [expr {$::core_bottom + $y}]]
+        -location [list [expr {$::core_left + $x}] $y]
     $inst setPlacementStatus FIRM
 }
 

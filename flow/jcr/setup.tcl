@@ -15,7 +15,7 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 
-# Threshold flavours, the first for the clock tree and the taps.
+# Threshold flavours, the first for the taps.
 # SLVT is left out because the specification caps it at a quarter of the cells.
 set vt_flavours {R L}
 set vt_names {R RVT L LVT SL SLVT}
@@ -64,7 +64,26 @@ set pin_layers {horizontal M4 vertical M5}
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustments {M2-M3 0.15 M4-M7 0.1}
 
 # Placement
 set place_density 0.70
 set setup_margin 0
+
+# Clock tree
+# Clock wires are estimated as M5, where the trees run. The kit's default clock wire has nearly three
+# times its resistance.
+set clock_wire_layer M5
+# LVT buffers keep clk_core within its 380 ps of insertion at SS, which RVT buffers miss by about 15 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+
+# Finish
+# Plain fillers of every flavour, because each gap takes the flavour of its neighbours. Decap cells placed
+# after routing can break spacing to the wires.
+set filler_cells {}
+foreach flavour $vt_flavours {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set cell_gds [lmap flavour $vt_flavours { set flavour $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]

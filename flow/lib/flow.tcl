@@ -63,3 +63,18 @@ proc report_stage {name} {
         -digits 1 > $::build_dir/reports/$name.paths.txt
     report_design_area
 }
+
+# Setup and hold at each corner, to the log and to the stage's report
+proc report_corners {name} {
+    set report $::build_dir/reports/$name.corners.txt
+    file mkdir [file dirname $report]
+    set out [open $report w]
+    foreach corner $::corners {
+        set text [format "%s %s: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" $name $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        puts $text
+        puts $out $text
+    }
+    close $out
+}
