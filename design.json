@@ -61,6 +61,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+2",
       "+test=phase",
       "+test=capture",
       "+test=swap",

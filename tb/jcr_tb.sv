@@ -145,6 +145,7 @@ module jcr_tb;
     int       gap_percent = 0;
     int       gap_remaining = 0;
     int       small_range = 4;
+    int       small_offset = 0;
     bit       trace_enable = 1;
 
     logic [40:0] file_stimulus [4096];
@@ -192,7 +193,7 @@ module jcr_tb;
                 valid = 1'b1;
                 /* verilator unroll_disable */
                 for (int k = 0; k < 4; k++)
-                    data[10*k +: 10] = 10'(int'($urandom_range(2 * small_range, 0)) - small_range);
+                    data[10*k +: 10] = 10'(int'($urandom_range(2 * small_range, 0)) - small_range + small_offset);
             end
             TRAFFIC_FILE: begin
                 line = e - file_start_edge;
@@ -940,6 +941,58 @@ module jcr_tb;
         expect_reg(ADDR_SWAP_COUNT, swap_count, "SWAP_COUNT after a calibration round", 32'h0000_FFFF);
     endtask
 
+    // A round over several lanes, on a constant input with TONE_FREQ at 0. Every record of a lane is
+    // then the same, so the passes of the earlier lanes follow from the groups of the last lane's capture.
+    // The outputs during the round are not checked, because it holds one swap per lane.
+    task automatic cal_lanes(int lanes);
+        bit accepted;
+        bit parity_error;
+        int error_row;
+        int last_lane;
+        int first_group;
+        int amplitude;
+        int mu;
+        record_t record;
+        record_t expected;
+        mu = int'(reg_value[ADDR_MU_SHIFT >> 2]);
+        amplitude = int'(reg_value[ADDR_TONE_AMP >> 2]);
+        begin_round(lanes, accepted);
+        if (!accepted) return;
+        wait_idle(40000);
+        last_lane = 0;
+        /* verilator unroll_disable */
+        for (int k = 0; k < 4; k++) if (lanes[k]) last_lane = k;
+
+        // Records of the last lane
+        first_group = cal_accept_edge + 8;
+        model.model_advance(first_group + 8 * 255);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 256; i += 255) begin
+            read_record(i, record);
+            expected = model.model_record(first_group + 8 * i, last_lane);
+            if (!model.record_matches(record, expected))
+                finding("capture record", $sformatf("record %0d of lane %0d %h, expected %h", i, last_lane, record, expected));
+        end
+
+        /* verilator unroll_disable */
+        for (int k = 0; k < 4; k++) begin
+            if (!lanes[k]) continue;
+            model.model_pass(k, first_group, 1 - model.active_bank, model.nominal_now[k], model.run_tone_freq,
+                             amplitude, mu, parity_error, error_row);
+            if (model.cal_taps_moved == 0)
+                finding("bench coverage", $sformatf("the round moved no tap of lane %0d", k));
+            model.active_bank = 1 - model.active_bank;
+            swap_count++;
+            model.model_pass(k, first_group, 1 - model.active_bank, model.nominal_now[k], model.run_tone_freq,
+                             amplitude, mu, parity_error, error_row);
+        end
+        model.sync_kernel();
+        model.check_hold = 1 << 30;
+        model.swap_pending = 0;
+        model.checked_group = edge_count - LATENCY;
+        expect_reg(ADDR_SWAP_COUNT, swap_count, "SWAP_COUNT after a round over several lanes", 32'h0000_FFFF);
+    endtask
+
     task automatic cal_round(int lane, bit disturb = 0);
         bit accepted;
         logic [31:0] status;
@@ -983,6 +1036,8 @@ module jcr_tb;
         coef[4] = 12'(phase - 128);
         coef[5] = 12'(8 * phase);
         coef[6] = 12'(2047 - 8 * phase);
+        coef[10] = 12'(24 * (phase & 63) - 700);
+        coef[11] = (phase & 1) ? 12'(-150) : 12'(150);
         return make_row(coef, 0);
     endfunction
 
@@ -1370,6 +1425,44 @@ module jcr_tb;
         stop_run();
     endtask
 
+    // First runs after a random start, the estimator first disabled and then enabled
+    task automatic run_power_up();
+        logic [31:0] data;
+        int found;
+
+        bring_up();
+        check_reset_values();
+        load_uniform(kernel_file[8'h40]);
+        setup_common(11'h140, 11'h2A0, 11'h0C8, 11'h390);
+        write_reg(ADDR_TONE_FREQ, 32'd1638);
+        write_reg(ADDR_TONE_PHASE, 32'h0);
+        write_reg(ADDR_EST_SHIFT, 32'd9);
+        tone_traffic(1638.0 / 65536.0, 400.0, 2);
+        start_run(0);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 4; i++) begin
+            run_groups(250);
+            expect_reg(ADDR_EST_TIMING, 32'h0, "EST_TIMING with the estimator disabled");
+        end
+        stop_run();
+
+        start_run(1);
+        align_tone();
+        tone_offset_rate = 2.0 / 38.0;
+        run_groups(3000);
+        read_reg(ADDR_EST_TIMING, data);
+        model.model_advance(edge_count);
+        found = 0;
+        /* verilator unroll_disable */
+        for (int g = apb_start_edge - 80; g <= apb_done_edge; g++)
+            if (16'(model.estimate_history[g]) === data[15:0]) found = 1;
+        if (!found)
+            finding("estimate", $sformatf("EST_TIMING reads %h, the model's estimate near that time is %h", data, 16'(model.model_estimate)));
+        if (model.model_updates == 0 || data[15:0] == 16'h0)
+            finding("bench coverage", "the estimator made no update in the first enabled run");
+        stop_run();
+    endtask
+
     task automatic check_reset_values();
         logic [31:0] data;
         int addresses [18];
@@ -1417,6 +1510,9 @@ module jcr_tb;
             finding("bench coverage", $sformatf("only %0d of %0d nominal steps were seen at the outputs, %0d crossed a shift",
                                                 model.nominal_switch_seen, model.nominal_switches, model.wrap_crossings));
         stop_run();
+
+        // The estimator part reads bank B, so that both banks serve odd and even phases
+        swap_banks();
 
         // Estimator driven by a tone whose sampling offset ramps
         setup_common(11'h000, 11'h7FF, 11'h0C0, 11'h400);
@@ -1652,6 +1748,26 @@ module jcr_tb;
         apb_transfer(1, ADDR_CMD, CMD_STOP);
         if (apb_last_error) finding("command response", "STOP while idle completed with slverr");
         expect_reg(ADDR_SWAP_COUNT, swap_count, "SWAP_COUNT after STOP while idle", 32'h0000_FFFF);
+
+        // Three lanes in one round, to its end without STOP
+        write_reg(ADDR_TONE_FREQ, 32'h0);
+        write_reg(ADDR_TONE_AMP, 32'd1950);
+        write_reg(ADDR_MU_SHIFT, 32'd17);
+        load_uniform(kernel_file[8'h50]);
+        small_range = 0;
+        small_offset = 64;
+        traffic_mode = TRAFFIC_SMALL;
+        start_run(0);
+        run_groups(100);
+        cal_lanes(4'b1011);
+        run_groups(200);
+        /* verilator unroll_disable */
+        for (int k = 0; k < 4; k++)
+            expect_row(k, rows[k], 0, model.bank[1 - model.active_bank][k][rows[k]], k == 2 ? "lane outside LANES" : "lane of the round, shadow");
+        stop_run();
+        /* verilator unroll_disable */
+        for (int k = 0; k < 4; k++)
+            expect_row(k, rows[k], 1, model.bank[model.active_bank][k][rows[k]], k == 2 ? "lane outside LANES, active" : "lane of the round, active");
     endtask
 
     // Core reset while a swap is requested and during a round, then a reload
@@ -2015,6 +2131,7 @@ module jcr_tb;
             "core_reset":  run_core_reset();
             "apb_reset":   run_apb_reset();
             "reset_both":  run_reset_both();
+            "power_up":    run_power_up();
             "phase":       run_phase();
             "capture":     run_capture();
             "swap":        run_swap();
