@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Figures are at SS with ideal clocks
-until the clock tree is built. WNS and TNS are setup; hold is the worst hold
-slack. Area is the standard-cell area without macros.
+One row per run that decided something. Figures are the flow's own, at SS
+with ideal clocks until the clock tree is built and at the worse of SS and
+FF after it. WNS and TNS are setup; hold is the worst hold slack, overflow is
+global routing's, DRC the router's violations after detailed routing.
+Utilization (cells, taps and macros over the core) stands in for the area.
 
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================
 run   commit            stage reached  WNS ps   TNS ps  hold ps overflow   DRC   area um2     record
@@ -12,4 +14,6 @@ r01   RTL of 18:55      synthesis      -264     -58197                          
 r02   before 5cce578    placement      +16.4    0       +25     120 edges        (63.6% util) r02-first-placement.rst
                                                                 (trial GR)
 r03   5cce578           placement      +20.6    0                                (65.9% util) r03-placement-with-scan.rst
+r04   before 7da88c6    GDS            -66.2    -4794   +5.8    5 edges    0     (65.5% util) r04-first-route.rst
+r05   7da88c6           GDS            +16.0    0       +9.4    6 edges    0     (65.3% util) r05-route-test-inputs.rst
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================
