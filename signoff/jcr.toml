@@ -95,3 +95,44 @@ output_ns = [0.0, 0.28]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Inputs with nothing to do
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the APB slave starts a transfer on the first cycle of apb_sel and answers in the following cycles, which the protocol makes the access phase, so the enable carries no information for it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register holds bits 31 to 28; the register map makes them reserved bits that ignore writes"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clkgen.u_reset_sync.first_stage"]
+reason = "the core reset is asynchronous at the pin and enters through a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync.first_stage"]
+reason = "the APB reset is asynchronous at the pin and enters through a two-flop synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_clkgen.core_rst"]
+reason = "the four-phase handshake's request and acknowledge, and the core's in-reset flag towards pclk, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_address", "u_apb.held_write", "u_apb.held_wdata"]
+gated_by = ["u_apb.u_request_sync"]
+reason = "the pclk side holds the address, direction and write data while the request is high, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.read_data", "u_apb.access_error"]
+gated_by = ["u_apb.u_acknowledge_sync"]
+reason = "the core holds the read data and error flag while the acknowledge is high, and pclk takes them only after the synchronized acknowledge"

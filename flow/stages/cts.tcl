@@ -15,6 +15,8 @@ report_corners cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Timing repair can take out an input port's buffer, which sign-off requires, so ports left bare get one back.
+buffer_ports -inputs
 
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Timing repair can take out an input port's buffer, which sign-off requires, so ports left bare get one back.
+buffer_ports -inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 

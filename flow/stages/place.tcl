@@ -14,6 +14,8 @@ repair_design
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# Timing repair can take out an input port's buffer, which sign-off requires, so ports left bare get one back.
+buffer_ports -inputs
 
 # Legal placement
 detailed_placement
