@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route final gds pictures clock-report early ci clean-flow
+.PHONY: all flow synth floorplan place cts global_route route final gds views pictures clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -61,6 +61,24 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAGES)/detail_route.tcl
 $(BUILD)/final.odb: $(BUILD)/route.odb $(STAGES)/finish.tcl
 	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
 
+# Hand-off views: abstract LEF, netlist and SDC, and a timing model and SPEF for each corner,
+# each corner in a session of its own
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/jcr_SS.lib $(VIEWS)/jcr_FF.lib $(BUILD)/final.gds
+
+$(VIEWS)/jcr_%.lib: $(BUILD)/final.odb $(STAGES)/views.tcl
+	mkdir -p $(VIEWS)
+	CORNER=$* $(PNR_RUN) $(STAGES)/views.tcl > $(LOGS)/views_$*.log 2>&1
+
+# The whole sign-off, rebuilt from a clean checkout: the flow, the views, the command and the own checks
+signoff: flow views
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(MAKE) clock-report CLOCK_STAGE=final
+	python3 tests/check_vt_share.py $(BUILD)/final.def
+	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
+	bash tests/run_divider_phase.sh
+	bash tests/run_reset_xcheck.sh
+
 # GDS merge of the final DEF with the cells' layouts, in KLayout
 KLAYOUT ?= klayout
 setting = $(shell echo 'source flow/jcr/setup.tcl; puts [join $(1)]' | tclsh)
@@ -90,6 +108,15 @@ pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/p
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 	STAGE=$* $(VIEWER_RUN) $(STAGES)/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+# Router DRC, unrouted nets and slack at both corners of the final design
+route-check: $(BUILD)/final.gds tests/route_nets.tcl tests/check_route.py
+	$(PNR_RUN) tests/route_nets.tcl > $(LOGS)/route_nets.log 2>&1
+	python3 tests/check_route.py $(BUILD)
+
+# Equivalence of the final netlist with the RTL
+equiv: $(BUILD)/final.odb
+	$(EQUIV_RUN) $(BUILD)
 
 # Constraints and taps of the placed design, before routing
 early: $(BUILD)/place.odb

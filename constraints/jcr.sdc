@@ -48,8 +48,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # Drivers and loads
 # Inputs come from the neighbouring blocks' port registers through a BUFx4, and clocks from the
 # distribution's last BUFx8. Outputs see one register input and up to 20 um of wire.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core pclk}]
+# The block's timing views are written without them, so that the chip adds its own drivers once.
+if {![info exists ::sdc_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core pclk}]
+}
 set_load 4 [all_outputs]
 
 # Behind the clock tree
