@@ -116,10 +116,10 @@ set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[7]}]
 # rst_core_n and presetn are asynchronous at the pins and enter through two-flop synchronizers, so only
 # the wire to the first stage is bounded, to one period of the synchronizing clock. Each reset arrives
 # from the system's reset controller like the other inputs of its domain.
-set_input_delay -clock clk_core -max $test_budget [get_ports rst_core_n]
-set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
-set_input_delay -clock pclk -max $apb_budget [get_ports presetn]
-set_input_delay -clock pclk -min 0 [get_ports presetn]
+set_input_delay {*}$core_edge -max $test_budget [get_ports rst_core_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_core_n]
+set_input_delay {*}$pclk_edge -max $apb_budget [get_ports presetn]
+set_input_delay {*}$pclk_edge -min 0 [get_ports presetn]
 # The bound on the core reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer's first stage may go metastable on a reset edge, so there is no hold requirement.

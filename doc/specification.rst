@@ -545,8 +545,15 @@ Floorplan
 
 The macros take 16,854 um2 (eight 16.72 x 84.0, eight 8.36 x 42.0, four
 16.72 x 42.0). The outline is a rectangle twice as wide as it is tall, at
-62% starting utilization (cells and macros over the core). It is computed
-from the first synthesis and frozen at RTL freeze.
+62% starting utilization (cells and macros over the core, at the start of
+placement, with the scan flops in). The frozen RTL synthesizes to 7,514 um2
+of standard cells with its flops counted as scan flops, so the core needs
+(7,514 + 16,854) / 0.62 = 39,302 um2. On the row and site grid that is a
+core of 280.962 x 139.860 um, and with a 1.08 um margin a die of
+283.122 x 142.020 um (40,209 um2). This is smaller than the plan's
+300 x 150 um, because the cells came out at about two thirds of the
+estimated area, and the lane channels take the difference (23.4 um instead
+of 28 um).
 
 ::
 
@@ -606,6 +613,15 @@ its two stages; APB 4 ns each way on pclk.
 Sizes. The cell count is taken at the first synthesis and TAPS is set to
 come nearest 80,000 placed instances; the implementation record gives the
 figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that resets the holding register with the
+quarter-domain reset, the last change that the testbench and the first
+whole sign-off run called for. Coverage then stood at 90% of lines and
+branches or more. From then on every RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 Verification
 ------------
