@@ -13,5 +13,8 @@ PNR_RUN = taskset -c $(PNR_CPUS) $(PNR) -exit
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
 
+# Equivalence: eqcheck proves the final netlist against gatesyn's reference of the RTL, on the router's cores.
+EQUIV_RUN = taskset -c $(PNR_CPUS) tools/equiv.sh
+
 # Sign-off
 SIGNOFF ?= signoff
