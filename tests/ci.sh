@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test command: function, own checks, the flow at full size and the early sign-off
+# The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,7 +39,10 @@ step vectors python3 model/make_vectors.py --check
 step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
 step divider-phase bash tests/run_divider_phase.sh
 step reset-xcheck bash tests/run_reset_xcheck.sh
-step flow make place
+step flow make gds
+step route make route-check
+step route-cases python3 tests/check_route.py --self-test
+step equiv make equiv
 step early signoff_step build/signoff/ci-early --early build/jcr/place.def
 step floorplan-scan bash tests/run_checks.sh build/jcr/scan_swap.def build/jcr/place.def build/jcr/place.v build/jcr/scan_chains.txt
 
