@@ -36,11 +36,13 @@ signoff_step() {
 
 step model python3 -m pytest -q tests/test_model.py
 step vectors python3 model/make_vectors.py --check
-step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step divider-phase bash tests/run_divider_phase.sh
 step reset-xcheck bash tests/run_reset_xcheck.sh
 step flow make gds
 step route make route-check
+step clocks make clock-report CLOCK_STAGE=final
+step vt-share python3 tests/check_vt_share.py build/jcr/final.def
 step route-cases python3 tests/check_route.py --self-test
 step equiv make equiv
 step early signoff_step build/signoff/ci-early --early build/jcr/place.def
