@@ -46,3 +46,10 @@ IR drop is static, fed at the block's 13 supply pin shapes on M9 with ideal
 supplies, so the chip's own drop comes on top; equivalence compares the
 functional mode only (scan_en = 0), and the scan mode rests on the
 scan-shift simulation.
+
+The project's clock script on the same final database (extracted wires,
+func mode, SS): insertion 304.2 ps for clk_core, 295.4 ps for clk_half and
+298.2 ps for clk_quarter; skew 26.7 ps within clk_core, 8.1 ps within
+clk_half, 22.8 ps within clk_quarter; 10.7 ps and 20.0 ps between clk_core
+and the divided clocks at crossing registers; port registers 15.6 ps about
+their mean. At FF insertion is 190.0, 171.1 and 176.3 ps. All pass.

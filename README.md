@@ -10,32 +10,43 @@ quarter-rate clock refines the kernels by LMS and swaps them in without a
 gap. The block is one flat level, `jcr`, in ASAP7 (SS 0.63 V 100 C and FF),
 with 20 SRAM macros, two modes (func and shift) and four clocks.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run r03 (commit 5cce578): the four lane
-columns with their coefficient macros, the centre column with the capture
-macros, the standard cells in the lane channels and along the south edge.
+The picture is the routed block of run r07: four lane columns, each with its
+bank A macros on the west and bank B on the east of a channel, and the
+centre column with the four capture macros.
 
 ## State
 
-The design is **not signed off**. It has been synthesized and placed at full
-size; the clock tree, routing, GDS and a whole sign-off run are the next
-work. What is closed and what is open:
+The whole sign-off run of run r07 gave **SIGNOFF PASS** in both modes at
+SS, TT and FF (layout from the flow of commit dae5981, configuration of
+commit 95c3254), and the project's own checks passed on it. The RTL is
+frozen. Two items stay open in `signoff/pending` as the project's own rows:
+the locked cell ceiling, which states twice the specification's planned
+size, and the planned size of about 80,000 placed instances, which the
+design does not reach at the largest TAPS.
 
-| item | target | measured | run, commit | state |
+| item | target | measured | run | state |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 (12,264 samples in 3,066 cycles) | testbench workload run | met |
-| latency | at most 12 cycles | 10 | testbench workload run | met |
-| setup at SS, placed, ideal clocks | WNS no worse than -35 ps | +20.6 ps, TNS 0 | r03, 5cce578 | met at placement |
-| synthesized cells | planned 80,000 placed instances | 47,549 synthesized, 62,498 placed with taps | r01, r03 | below plan at the largest TAPS (12); see runs/r01 |
-| utilization at the start of placement | 62% | 62.0% | floorplan check | met |
-| outline | twice as wide as tall | core 280.85 x 139.86 um | floorplan, 24ba092 | met (not frozen) |
-| SLVT share | at most 25% of cells | 0% | r03 | met |
-| skew, insertion delay | 60 ps, 380/450 ps | not measured (no tree yet) | | open |
-| hold, FF corner, IR drop, DRC, LVS | sign-off | not run | | open |
+| throughput | 4 samples per cycle | 4.0 | r07 (testbench workload) | met |
+| latency | at most 12 cycles | 10 | r07 | met |
+| setup slack, func | 0 at SS and FF | +15.8 ps SS, +142.6 ps FF | r07 | met |
+| hold slack | 0 in both modes | +8.7 ps (func FF) | r07 | met |
+| clock insertion | 380 ps clk_core, 450 ps divided | 304.2, 295.4, 298.2 ps (SS) | r07 (clock script) | met |
+| clock skew | 60 ps in and between domains | at most 26.7 ps | r07 (clock script) | met |
+| port registers about their mean | 25 ps (35.5 ps at sign-off) | 15.6 ps (script), 16.5 ps (sign-off) | r07 | met |
+| static IR drop | 3% per rail | 1.92% | r07 | met |
+| SLVT share | at most 25% of cells | 0% | r07 | met |
+| utilization at the start of placement | 62% | 62.0% | r07 (floorplan check) | met |
+| outline | twice as wide as tall | core 280.962 x 139.860 um, die 283.122 x 142.020 um | r07 | met, frozen |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | r07 | met |
+| coverage | 90% lines and branches | 99.4%, 98.0% | r07 | met |
+| mutants | 85% and 70% in control | 93%, 95% | r07 | met |
+| planned size | about 80,000 placed instances | 47,639 synthesized, 59,824 placed | r07 | open: TAPS is at its upper bound of 12 (runs/r01) |
 
-Open items with their figures stand in `signoff/pending`. The run table and
-the record of each run are in `runs/`.
+Figures that rest on the SRAM macros' typical-only views are estimates. The
+DRC deck samples 87 of the die's 435 windows. The IR drop is the block's
+own, fed at its supply pins on M9; the chip's drop comes on top of it.
 
 ## Layout of the repository
 
@@ -48,22 +59,26 @@ the record of each run are in `runs/`.
 | `tests/` | the model's tests, the project's own checks and their cases |
 | `constraints/` | the SDC of each mode (func, shift) and the flow's SDC |
 | `flow/` | the layout flow: block settings, floorplan, stages, scan scripts |
-| `tools/` | everything that names the team's tools: make include, synthesis script, versions |
+| `tools/` | everything that names the team's tools (see `tools/README.rst`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface and the design review record |
-| `runs/` | the run table and the run records |
+| `runs/` | the run table, the run records and excerpts of sign-off reports |
 
 ## How to build and test
 
-The project needs the machine's EDA tools (listed with their versions in
-`tools/README.rst`) and the `signoff` command, which is the project's
-sign-off and is not part of this repository. `build/` is made by the flow.
+The project needs the machine's EDA tools, listed with their versions and
+the steps they run in `tools/README.rst`, and the `signoff` command, which
+is the project's sign-off and is not part of this repository. `build/` is
+made by the flow.
 
     make ci          # the test command that CI runs
-    make flow        # synthesis to detailed placement, with pictures
-    make early       # sign-off's early checks on the placed design
+    make flow        # RTL to GDS, with pictures
+    make views       # hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC
+    make signoff     # rebuild everything, run the whole sign-off and the project's own checks
 
 `make ci` runs the model's tests, the sign-off function checks (lock,
-design, bench, mutants), the divider-phase and four-state reset
-simulations, the flow at full size through placement, the early sign-off
-on the placed design, and the floorplan, scan and scan-shift checks.
+design, bench, coverage, mutants), the divider-phase and four-state reset
+simulations, the flow at full size through detailed routing and the GDS
+merge, the route check, the clock figures, the SLVT share, the equivalence
+of the routed netlist with the RTL, the early sign-off on the placed
+design, and the floorplan, scan and scan-shift checks.
