@@ -34,11 +34,11 @@ R6   Gaps in adc_valid fed invalid samples into the kernels  high     Each recor
 R7   The lane position could run past the delay line         high     The position is saturated to shift 0 to 7, derived from the   test=phase
                                                                       latency budget
 R8   Port registers could pass the 60 ps skew target and     medium   One skew group for all port registers, within 25 ps of a      sign-off clocks check and
-     fail sign-off's port-register check                              common arrival                                                the skew script (after the
-                                                                                                                                    clock tree; not run yet)
+     fail sign-off's port-register check                              common arrival                                                the clock script, run r07 
+                                                                                                                                                            
 R9   The shift-mode bypass skipped the divider's delay       medium   The divided clocks come from clock gates on clk_core held     divider-phase simulation,
-                                                                      open by test_mode, so both modes pass the same cells          shift-mode timing (not run
-                                                                                                                                    yet)
+                                                                      open by test_mode, so both modes pass the same cells          shift-mode timing at FF,  
+                                                                                                                                    run r07
 R10  A core reset between the passes of a round left a       medium   The corrector leaves reset stopped and software reloads both  test=cut
      lane's banks different                                           banks before it runs again
 ==== ======================================================= ======== ============================================================= ===========================
