@@ -12,15 +12,16 @@ with 20 SRAM macros, two modes (func and shift) and four clocks.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of run r07: four lane columns, each with its
+The picture is the routed block of run r08: four lane columns, each with its
 bank A macros on the west and bank B on the east of a channel, and the
 centre column with the four capture macros.
 
 ## State
 
-The whole sign-off run of run r07 gave **SIGNOFF PASS** in both modes at
-SS, TT and FF (layout from the flow of commit dae5981, configuration of
-commit 95c3254), and the project's own checks passed on it. The RTL is
+The whole sign-off run r08 gave **SIGNOFF PASS** in both modes at SS, TT
+and FF, on a layout rebuilt from a clean clone of commit 9dea748 with that
+commit's constraints and configuration, and the project's own checks passed
+on it. The flow's inputs have not changed since that commit. The RTL is
 frozen. Two items stay open in `signoff/pending` as the project's own rows:
 the locked cell ceiling, which states twice the specification's planned
 size, and the planned size of about 80,000 placed instances, which the
@@ -28,21 +29,21 @@ design does not reach at the largest TAPS.
 
 | item | target | measured | run | state |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | r07 (testbench workload) | met |
-| latency | at most 12 cycles | 10 | r07 | met |
-| setup slack, func | 0 at SS and FF | +15.8 ps SS, +142.6 ps FF | r07 | met |
-| hold slack | 0 in both modes | +8.7 ps (func FF) | r07 | met |
-| clock insertion | 380 ps clk_core, 450 ps divided | 304.2, 295.4, 298.2 ps (SS) | r07 (clock script) | met |
-| clock skew | 60 ps in and between domains | at most 26.7 ps | r07 (clock script) | met |
-| port registers about their mean | 25 ps (35.5 ps at sign-off) | 15.6 ps (script), 16.5 ps (sign-off) | r07 | met |
-| static IR drop | 3% per rail | 1.92% | r07 | met |
-| SLVT share | at most 25% of cells | 0% | r07 | met |
-| utilization at the start of placement | 62% | 62.0% | r07 (floorplan check) | met |
-| outline | twice as wide as tall | core 280.962 x 139.860 um, die 283.122 x 142.020 um | r07 | met, frozen |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | r07 | met |
-| coverage | 90% lines and branches | 99.4%, 98.0% | r07 | met |
-| mutants | 85% and 70% in control | 93%, 95% | r07 | met |
-| planned size | about 80,000 placed instances | 47,639 synthesized, 59,824 placed | r07 | open: TAPS is at its upper bound of 12 (runs/r01) |
+| throughput | 4 samples per cycle | 4.0 | r08 (testbench workload) | met |
+| latency | at most 12 cycles | 10 | r08 | met |
+| setup slack, func | 0 at SS and FF | +20.7 ps SS, +151.4 ps FF | r08 | met |
+| hold slack | 0 in both modes | +5.2 ps (func FF) | r08 | met |
+| clock insertion | 380 ps clk_core, 450 ps divided | 304.2, 295.4, 298.2 ps (SS) | r08 (clock script) | met |
+| clock skew | 60 ps in and between domains | at most 26.7 ps | r08 (clock script) | met |
+| port registers about their mean | 25 ps (35.5 ps at sign-off) | 15.6 ps (script), 20.6 ps (sign-off) | r08 | met |
+| static IR drop | 3% per rail | 1.92% | r08 | met |
+| SLVT share | at most 25% of cells | 0% | r08 | met |
+| utilization at the start of placement | 62% | 62.0% | r08 (floorplan check) | met |
+| outline | twice as wide as tall | core 280.962 x 139.860 um, die 283.122 x 142.020 um | r08 | met, frozen |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | r08 | met |
+| coverage | 90% lines and branches | 99.4%, 98.0% | r08 | met |
+| mutants | 85% and 70% in control | 93%, 95% | r08 | met |
+| planned size | about 80,000 placed instances | 47,639 synthesized, 59,882 placed | r08 | open: TAPS is at its upper bound of 12 (runs/r01) |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. The
 DRC deck samples 87 of the die's 435 windows. The IR drop is the block's
