@@ -546,14 +546,20 @@ Floorplan
 The macros take 16,854 um2 (eight 16.72 x 84.0, eight 8.36 x 42.0, four
 16.72 x 42.0). The outline is a rectangle twice as wide as it is tall, at
 62% starting utilization (cells and macros over the core, at the start of
-placement, with the scan flops in). The frozen RTL synthesizes to 7,514 um2
-of standard cells with its flops counted as scan flops, so the core needs
-(7,514 + 16,854) / 0.62 = 39,302 um2. On the row and site grid that is a
-core of 280.962 x 139.860 um, and with a 1.08 um margin a die of
-283.122 x 142.020 um (40,209 um2). This is smaller than the plan's
-300 x 150 um, because the cells came out at about two thirds of the
-estimated area, and the lane channels take the difference (23.4 um instead
-of 28 um).
+placement, with the scan flops in). It was sized once, at RTL freeze: the
+frozen RTL synthesizes to 7,514 um2 of standard cells with its flops
+counted as scan flops, so the core needs (7,514 + 16,854) / 0.62 = 39,302
+um2. On the row and site grid that is a core of 280.962 x 139.860 um, and
+with a 1.08 um margin a die of 283.122 x 142.020 um (40,209 um2). This is
+smaller than the plan's 300 x 150 um, because the cells came out at about
+two thirds of the estimated area, and the lane channels take the
+difference (23.4 um instead of 28 um).
+
+The outline is frozen. The block settings hold the core and die as fixed
+numbers rather than deriving them from the netlist on every run, and the
+floorplan check reports the starting utilization against 62%. A later
+netlist change therefore shows as a utilization figure, and the outline
+stays what chip integration plans with.
 
 ::
 
@@ -610,9 +616,14 @@ Ports. ADC inputs have 280 ps of the period outside the block, leaving
 from the output register; the through-bus 390 ps in and 355 ps out around
 its two stages; APB 4 ns each way on pclk.
 
-Sizes. The cell count is taken at the first synthesis and TAPS is set to
-come nearest 80,000 placed instances; the implementation record gives the
-figures.
+Sizes. The requirements estimate about 80,000 placed instances. TAPS is at
+its upper bound of 12, which the bank width sets: 14 taps of 13 bits would
+need 182 bits, and a bank holds 128 + 32. The planned size is therefore the
+measured one, with nothing added or cut: 47,639 synthesized cells, and
+after layout 60,036 placed instances without the taps (60,016 standard
+cells and the 20 macros) and 67,911 with the 7,875 taps (run r09). The
+locked cell ceiling of 96,000 is twice the synthesized count, because
+synthesis settings alone move the count by up to half.
 
 RTL freeze
 ----------

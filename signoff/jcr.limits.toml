@@ -1,7 +1,7 @@
 # Mbira-JCR windowed-sinc jitter corrector: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 160000                 # ceiling: twice the planned 80,000 instances
+cells = 96000                  # ceiling: twice the planned 48,000 synthesized cells at 12 taps
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -86,3 +86,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline frozen with the RTL: 283.122 x 142.020 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 40200
+max = 40210

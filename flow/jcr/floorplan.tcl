@@ -14,8 +14,8 @@ proc to_grid {value step {round floor}} {
 }
 
 # Outline
-# The core holds the synthesized cells and the macros at the starting utilization, twice as wide as tall.
-# Flops count at the size of their scan twins, which the scan swap puts in before placement starts.
+# The frozen core of the block settings. The starting utilization is reported against its target, with
+# flops counted at the size of the scan twins that the scan swap puts in before placement starts.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -31,13 +31,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [to_grid [expr {sqrt($core_area * $aspect)}] [expr {2 * $row_height}]]
-set core_width [to_grid [expr {$core_area / $core_height}] $site_width]
-puts [format "Floorplan: cells %.0f um2 + macros %.0f um2 = %.0f um2, at %.0f%% a core of %.0f um2" \
-    $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $utilization}] $core_area]
+set core_area [expr {$core_width * $core_height}]
 puts [format "Floorplan: core %.3f x %.3f um (%.0f um2), die margin %.2f um" \
-    $core_width $core_height [expr {$core_width * $core_height}] $core_margin]
+    $core_width $core_height $core_area $core_margin]
+puts [format "Floorplan: cells %.0f um2 + macros %.0f um2 = %.0f um2, starting utilization %.1f%% (target %.0f%%)" \
+    $cell_area $macro_area [expr {$cell_area + $macro_area}] \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilization}]]
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -53,9 +53,13 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # Floorplan
+# The outline is frozen with the RTL. It was sized once from the synthesized cells, flops at their scan
+# size, and the macros at a starting utilization of 62%, so a later netlist shows as a utilization figure.
+set core_width 280.962
+set core_height 139.860
+set core_margin 1.08
 set utilization 0.62
 set aspect 0.5
-set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0
