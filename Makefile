@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route final gds views pictures clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route final gds views pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -108,6 +108,13 @@ pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/p
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 	STAGE=$* $(VIEWER_RUN) $(STAGES)/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+# Hand-off pin table of the routed block, committed in handoff/ with the other views
+pin-table: $(VIEWS)/pins.csv
+
+$(VIEWS)/pins.csv: $(BUILD)/final.odb flow/pin_table.py
+	mkdir -p $(VIEWS)
+	python3 flow/pin_table.py $(BUILD)/final.def -o $@
 
 # Router DRC, unrouted nets and slack at both corners of the final design
 route-check: $(BUILD)/final.gds tests/route_nets.tcl tests/check_route.py

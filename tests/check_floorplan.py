@@ -13,14 +13,41 @@ ASPECT_TOLERANCE = 0.02
 TOP_SIGNAL_LAYER = 7
 CHAINS = 8
 
-# Edge of every port group, by name pattern
-PIN_SIDES = [
-    (r"adc_.*|clk_core|rst_core_n", "south"),
-    (r"test_mode|scan_en|scan_in\[\d+\]", "south"),
-    (r"corr_.*|scan_out\[\d+\]", "north"),
-    (r"trc_in_.*|apb_.*|pclk|presetn", "west"),
-    (r"trc_out_.*", "east"),
+
+def bus(name, width, first=0):
+    return [f"{name}[{bit}]" for bit in range(first, first + width)]
+
+
+# Pin rule
+# Every signal port by edge, in order of position along it (south to north, or west to east)
+APB_PINS = ["pclk", "presetn", "apb_sel", "apb_enable", "apb_write"] + bus("apb_addr", 12) + \
+    bus("apb_wdata", 32) + bus("apb_rdata", 32) + ["apb_ready", "apb_slverr"]
+TEST_PINS = ["test_mode", "scan_en"] + bus("scan_in", 8)
+ADC_PINS = ["clk_core", "rst_core_n", "adc_valid"] + bus("adc_data", 40)
+CENTRE_PINS = ["corr_valid"] + bus("scan_out", 8)
+PIN_EDGES = {
+    "west": APB_PINS + bus("trc_in_data", 128),
+    "east": bus("trc_out_data", 128),
+    "south": TEST_PINS + ADC_PINS,
+    "north": bus("corr_data", 32) + CENTRE_PINS + bus("corr_data", 32, 32),
+}
+PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5", "north": "M5"}
+
+# Stretches of the north and south edges, each bounded by a side of two macros
+PIN_SPANS = [(f"lane {lane}'s channel", bus("corr_data", 16, 16 * lane),
+              (rf"u_coef{lane}/u_bank_a_wide/", "east"), (rf"u_coef{lane}/u_bank_b_wide/", "west"))
+             for lane in range(4)] + [
+    ("the capture channel", CENTRE_PINS, (r"u_cal/u_capture0/", "east"), (r"u_cal/u_capture1/", "west")),
+    ("lane 1's column", TEST_PINS, (r"u_coef1/u_bank_a_wide/", "west"), (r"u_coef1/u_bank_b_wide/", "east")),
+    ("the centre column", ADC_PINS, (r"u_cal/u_capture0/", "west"), (r"u_cal/u_capture1/", "east")),
 ]
+PIN_FAULTS_SHOWN = 5
+
+# Pin shape corner (x, y) turned by the pin's orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 
 # Bank A stands mirrored (DEF FN) with its pins facing east, bank B unmirrored (N) with pins facing west.
 BANKS = [
@@ -133,13 +160,7 @@ def parse_statement(design, section, words):
     elif section == "PINS":
         if "POWER" in words or "GROUND" in words:
             return
-        entry = {"placed": False}
-        for index, word in enumerate(words):
-            if word in ("PLACED", "FIXED", "COVER"):
-                entry["placed"] = True
-                entry["x"] = int(words[index + 2])
-                entry["y"] = int(words[index + 3])
-        design["pins"][name] = entry
+        design["pins"][name] = read_pin(words)
     elif section == "NETS":
         connections = []
         index = 2
@@ -150,6 +171,44 @@ def parse_statement(design, section, words):
         attributes = words[index:]
         if any(word in ("ROUTED", "FIXED", "COVER") for word in attributes):
             design["upper_wires"] += sum(1 for word in attributes if re.fullmatch(r"M(8|9)", word))
+
+
+# Layer, box and centre of a signal pin of one shape
+def read_pin(words):
+    pin = {"placed": False, "shapes": [], "fault": None}
+    try:
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                start = words.index("(", index)
+                corners = [int(words[start + offset]) for offset in (1, 2, 5, 6)]
+                if words[start + 3] != ")" or words[start + 4] != "(" or words[start + 7] != ")":
+                    raise ValueError
+                pin["shapes"].append((words[index + 1], corners))
+            elif word in ("POLYGON", "VIA"):
+                pin["fault"] = f"has a {word.lower()} shape"
+            elif word in ("PLACED", "FIXED", "COVER"):
+                if words[index + 1] != "(" or words[index + 4] != ")":
+                    raise ValueError
+                pin["placed"] = True
+                origin = (int(words[index + 2]), int(words[index + 3]))
+                orient = words[index + 5]
+    except (ValueError, IndexError):
+        pin["fault"] = "cannot be read"
+        return pin
+    if pin["fault"] or not pin["placed"]:
+        return pin
+    if orient not in ORIENTATIONS:
+        pin["fault"] = f"has the orientation {orient}"
+        return pin
+    if len(pin["shapes"]) != 1:
+        pin["fault"] = f"has {len(pin['shapes'])} shapes, needs one"
+        return pin
+    layer, (left, bottom, right, top) = pin["shapes"][0]
+    corners = [ORIENTATIONS[orient](x, y) for x, y in ((left, bottom), (right, top))]
+    xs = sorted(origin[0] + x for x, _ in corners)
+    ys = sorted(origin[1] + y for _, y in corners)
+    pin.update(layer=layer, box=(xs[0], ys[0], xs[1], ys[1]), x=(xs[0] + xs[1]) / 2, y=(ys[0] + ys[1]) / 2)
+    return pin
 
 
 # Settings of the flow, read by Tcl itself
@@ -264,44 +323,7 @@ def check_floorplan(report, design, floorplan, masters, settings):
                   f"{placed_cells} placed cells checked against {len(keepouts)} halos of "
                   f"{float(settings['macro_halo']):.2f} um" + (": " + "; ".join(intruders[:10]) if intruders else ""))
 
-    # Pins
-    misplaced = []
-    checked = 0
-    for name, pin in design["pins"].items():
-        for pattern, side in PIN_SIDES:
-            if not re.fullmatch(pattern, plain(name)):
-                continue
-            checked += 1
-            if not pin["placed"]:
-                misplaced.append(f"{plain(name)} unplaced")
-                break
-            distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
-            found = min(distances, key=distances.get)
-            if found != side:
-                misplaced.append(f"{plain(name)} on the {found} edge, needs {side}")
-            break
-    report.result("pin sides", checked == len(design["pins"]) and not misplaced,
-                  f"{checked} of {len(design['pins'])} pins have a rule" +
-                  (": " + "; ".join(misplaced[:10]) if misplaced else ", each on its edge"))
-
-    # corr_data lane k above lane k's column, between its bank A and bank B macros
-    lanes = defaultdict(list)
-    for name, component in blocks.items():
-        match = re.match(r"u_coef(\d)/", plain(name))
-        if match and component["placed"]:
-            x, _, width, _ = component_box(component, masters)
-            lanes[int(match.group(1))] += [x, x + width * dbu]
-    astray = []
-    for name, pin in design["pins"].items():
-        match = re.fullmatch(r"corr_data\[(\d+)\]", plain(name))
-        if not match or not pin["placed"]:
-            continue
-        lane = int(match.group(1)) // 16
-        if lane not in lanes or not min(lanes[lane]) <= pin["x"] <= max(lanes[lane]):
-            astray.append(f"{plain(name)} at x {pin['x'] / dbu:.2f}")
-    report.result("corr_data lanes", len(lanes) == 4 and not astray,
-                  f"{len(lanes)} lane columns" + (": " + "; ".join(astray[:10]) if astray else
-                                                  ", each lane's 16 bits above its column"))
+    check_pins(report, [("placed", design), ("floorplan", floorplan)], masters)
 
     # Routing layers
     tops = {}
@@ -313,6 +335,101 @@ def check_floorplan(report, design, floorplan, masters, settings):
                   f"signal {settings['signal_layers']}, clock {settings['clock_layers']}, "
                   f"{design['upper_wires']} routed segments of signal nets on M8 or M9, limit M{TOP_SIGNAL_LAYER}"
                   + (": " + "; ".join(bad) if bad else ""))
+
+
+# Pins against the pin rule: coverage, edge and layer, order, the through-bus level, spans of the edge
+def pin_faults(design, masters):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    pins = {plain(name): pin for name, pin in design["pins"].items()}
+    faults = []
+
+    edge_of = {}
+    for edge, names in PIN_EDGES.items():
+        for name in names:
+            if name in edge_of:
+                faults.append(f"the rule names {name} twice")
+            edge_of[name] = edge
+    faults += [f"{name} is in no pin group" for name in pins if name not in edge_of]
+    usable = {}
+    for name in edge_of:
+        pin = pins.get(name)
+        if pin is None:
+            faults.append(f"{name} is missing")
+        elif pin["fault"]:
+            faults.append(f"{name} {pin['fault']}")
+        elif not pin["placed"]:
+            faults.append(f"{name} is not placed")
+        else:
+            usable[name] = pin
+
+    for name, pin in usable.items():
+        edge = edge_of[name]
+        left, bottom, right, top = pin["box"]
+        touched = [side for side, reached in (("west", left <= x0), ("east", right >= x1),
+                                              ("south", bottom <= y0), ("north", top >= y1)) if reached]
+        if touched != [edge]:
+            where = f"the {' and '.join(touched)} edge" if touched else "no edge"
+            faults.append(f"{name} is on {where}, needs the {edge} edge")
+        if pin["layer"] != PIN_LAYERS[edge]:
+            faults.append(f"{name} is on {pin['layer']}, needs {PIN_LAYERS[edge]}")
+
+    for edge, names in PIN_EDGES.items():
+        axis, relation = ("y", "above") if edge in ("west", "east") else ("x", "east of")
+        previous = None
+        for name in names:
+            if name not in usable:
+                continue
+            if previous and usable[name][axis] <= usable[previous][axis]:
+                faults.append(f"{name} at {axis} {usable[name][axis] / dbu:.3f} is not {relation} {previous} "
+                              f"at {axis} {usable[previous][axis] / dbu:.3f}")
+            previous = name
+
+    for bit in range(128):
+        inbound = usable.get(f"trc_in_data[{bit}]")
+        outbound = usable.get(f"trc_out_data[{bit}]")
+        if inbound and outbound and (inbound["y"] != outbound["y"] or inbound["layer"] != outbound["layer"]):
+            faults.append(f"trc_out_data[{bit}] at y {outbound['y'] / dbu:.3f} on {outbound['layer']} is not level "
+                          f"with trc_in_data[{bit}] at y {inbound['y'] / dbu:.3f} on {inbound['layer']}")
+
+    macros = {}
+    for name, component in design["components"].items():
+        if masters[component["master"]]["class"].startswith("BLOCK") and component["placed"]:
+            x, _, width, _ = component_box(component, masters)
+            macros[plain(name)] = (x, x + width * dbu)
+    for label, names, *sides in PIN_SPANS:
+        bounds = []
+        for pattern, side in sides:
+            found = [span for name, span in macros.items() if re.match(pattern, name)]
+            if len(found) != 1:
+                faults.append(f"{label}: {len(found)} placed macros match {pattern}, needs one")
+                break
+            bounds.append(found[0][0] if side == "west" else found[0][1])
+        else:
+            for name in names:
+                pin = usable.get(name)
+                if pin and not bounds[0] <= pin["box"][0] < pin["box"][2] <= bounds[1]:
+                    faults.append(f"{name} at x {pin['x'] / dbu:.3f} is outside {label} "
+                                  f"(x {bounds[0] / dbu:.3f} to {bounds[1] / dbu:.3f})")
+    return faults
+
+
+def check_pins(report, designs, masters):
+    parts = []
+    earlier = None
+    for label, design in designs:
+        faults = pin_faults(design, masters)
+        if faults and faults == earlier:
+            parts.append(f"{label} DEF, the same {len(faults)} fault{'s' * (len(faults) > 1)}")
+        elif faults:
+            more = f"; and {len(faults) - PIN_FAULTS_SHOWN} more" if len(faults) > PIN_FAULTS_SHOWN else ""
+            parts.append(f"{label} DEF, {len(faults)} fault{'s' * (len(faults) > 1)}: "
+                         + "; ".join(faults[:PIN_FAULTS_SHOWN]) + more)
+        earlier = faults
+    total = sum(len(names) for names in PIN_EDGES.values())
+    report.result("pin order", not parts, ". ".join(parts) if parts else
+                  f"{total} signal pins of each DEF in the set order on their edges and layers, the through-bus "
+                  f"level bit for bit, each group within its channel or column")
 
 
 def row_height(masters):

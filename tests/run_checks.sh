@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Floorplan, scan chain and scan shift checks of a placed build, with their expected failures
+# Floorplan, pin, scan chain and scan shift checks of a placed build and its pin table, with their expected failures
 # usage: tests/run_checks.sh FLOORPLAN_DEF PLACED_DEF NETLIST CHAIN_LIST
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -70,6 +70,33 @@ expect_failure floorplan-top-layer '^FAIL routing layers' \
 sed -E 's/^( *- u_coef0\\\/u_bank_a_wide\\\/[^ ]+ fakeram_256x128 .*\) )FN ;/\1N ;/' "$placed_def" >"$scratch/turned.def"
 expect_failure floorplan-macro-turned '^FAIL macro orientation: u_coef0/u_bank_a_wide' \
     "${check[@]}" --placed "$scratch/turned.def" --settings flow/jcr/setup.tcl
+
+# Bits 5 and 6 of the through-bus input trade places on the west edge
+awk '
+    BEGIN { other["trc_in_data[5]"] = "trc_in_data[6]"; other["trc_in_data[6]"] = "trc_in_data[5]" }
+    $1 == "PINS" || $1 == "END" { pins = $1 == "PINS"; pin = "" }
+    pins && $1 == "-" { pin = $2 }
+    NR == FNR {
+        if ((pin in other) && $1 == "+" && $2 ~ /^(PLACED|FIXED)$/) spot[pin] = $4 " " $5
+        next
+    }
+    (pin in other) && $1 == "+" && $2 ~ /^(PLACED|FIXED)$/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " spot[other[pin]] " )") }
+    { print }
+' "$placed_def" "$placed_def" >"$scratch/swapped.def"
+expect_failure floorplan-pins-swapped '^FAIL pin order: placed DEF, .*trc_in_data\[6\] at y [0-9.]+ is not above trc_in_data\[5\]' \
+    "${check[@]}" --placed "$scratch/swapped.def" --settings flow/jcr/setup.tcl
+
+expect_pass pin-table python3 flow/pin_table.py "$placed_def" -o "$scratch/pins.csv"
+
+# adc_valid without a placement
+awk '
+    $1 == "PINS" || $1 == "END" { pins = $1 == "PINS"; pin = "" }
+    pins && $1 == "-" { pin = $2 }
+    pin == "adc_valid" && $1 == "+" && $2 ~ /^(PLACED|FIXED)$/ { print "        ;"; next }
+    { print }
+' "$placed_def" >"$scratch/unplaced.def"
+expect_failure pin-table-unplaced '^FAIL pin table: .*adc_valid is not placed' \
+    python3 flow/pin_table.py "$scratch/unplaced.def" -o "$scratch/unplaced.csv"
 
 expect_pass scan-shift tests/scan_shift.sh "$netlist" "$chain_list"
 

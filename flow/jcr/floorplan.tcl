@@ -168,54 +168,153 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # Pins
-# Each interface keeps to its own edge. corr_data of lane k lies above that lane's channel, the ADC
-# samples and the clock enter at the centre of the south edge, and the through-bus crosses high up.
+# Every signal pin is placed by rule, so that the pin order is the same in every build. West and east pins
+# are M4, north and south pins M5, each centred on a track of its layer. A group is spread over the stretch
+# of edge given to it at the widest pitch that is a whole number of tracks, and centred in that stretch.
+set tech [$db getTech]
+set pin_length 0.084
+set pin_width 0.024
+set die_right [expr {$core_right + $core_margin}]
+set die_top [expr {$core_top + $core_margin}]
+
+proc track_step {layer direction} {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    if {$direction eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    list [expr {double($origin) / $::dbu}] [expr {double($step) / $::dbu}]
+}
+
+# Stretches of an edge that the core's straps on a layer block, widened by one track each side
+proc strap_spans {layer} {
+    set spans {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$::block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                lappend spans [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}]]
+            }
+        }
+    }
+    return $spans
+}
+
+proc clear_of_straps {position spans clearance} {
+    foreach span $spans {
+        lassign $span low high
+        if {$position > $low - $clearance && $position < $high + $clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Places names in order from low to high along an edge, and returns the positions used.
+proc place_pin_group {label names edge from to {positions {}}} {
+    if {$edge in {west east}} {
+        set layer [dict get $::pin_layers horizontal]
+        lassign [track_step $layer y] origin step
+        set spans {}
+    } else {
+        set layer [dict get $::pin_layers vertical]
+        lassign [track_step $layer x] origin step
+        set spans [strap_spans $layer]
+    }
+    set count [llength $names]
+    if {![llength $positions]} {
+        set pitch [expr {floor(($to - $from) / $count / $step + 1e-6) * $step}]
+        if {$pitch < 2 * $step} {
+            error "$label: $count pins do not fit between $from and $to um"
+        }
+        set first [expr {$from + 0.5 * ($to - $from - ($count - 1) * $pitch)}]
+        set previous -1e9
+        foreach name $names {
+            set position [expr {$origin + ceil(($first - $origin) / $step - 1e-6) * $step}]
+            set position [expr {max($position, $previous + 2 * $step)}]
+            while {![clear_of_straps $position $spans $step]} {
+                set position [expr {$position + $step}]
+            }
+            lappend positions $position
+            set previous $position
+            set first [expr {$first + $pitch}]
+        }
+        if {$previous > $to} {
+            error "$label: pins run past $to um"
+        }
+        puts [format "Pins: %s, %d on the %s edge, %s at a pitch of %.3f um from %.3f to %.3f um" \
+            $label $count $edge $layer $pitch [lindex $positions 0] $previous]
+    }
+    foreach name $names position $positions {
+        switch $edge {
+            west {
+                set location [list [expr {0.5 * $::pin_length}] $position]
+                set size [list $::pin_length $::pin_width]
+            }
+            east {
+                set location [list [expr {$::die_right - 0.5 * $::pin_length}] $position]
+                set size [list $::pin_length $::pin_width]
+            }
+            south {
+                set location [list $position [expr {0.5 * $::pin_length}]]
+                set size [list $::pin_width $::pin_length]
+            }
+            north {
+                set location [list $position [expr {$::die_top - 0.5 * $::pin_length}]]
+                set size [list $::pin_width $::pin_length]
+            }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    }
+    return $positions
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits $name\[$bit\]
+    }
+    return $bits
+}
+
+# Through-bus
+# trc_in_data[k] enters on the west edge level with trc_out_data[k] on the east edge, bit 0 lowest, so
+# that abutted correctors, or the chip's wires across them, join bit for bit. The bus takes the edge
+# from half-way up the narrow macros to the top corner.
+set bus_bottom [expr {$narrow_top + 0.5 * $narrow_height}]
+set bus_top [expr {$core_top - 1.0}]
+set bus_rows [place_pin_group "through-bus in" [bus trc_in_data 128] west $bus_bottom $bus_top]
+place_pin_group "through-bus out" [bus trc_out_data 128] east $bus_bottom $bus_top $bus_rows
+
+# APB
+# Below the through-bus on the west edge, by signal and in index order from the bottom, pclk first.
+set apb_pins [concat pclk presetn apb_sel apb_enable apb_write [bus apb_addr 12] [bus apb_wdata 32] \
+    [bus apb_rdata 32] apb_ready apb_slverr]
+place_pin_group APB $apb_pins west [expr {$core_bottom + 1.0}] [expr {$bus_bottom - 2.0}]
+
+# Corrected samples
+# Each lane's 16 bits stand in index order from west to east above that lane's channel, between its two
+# wide macros. corr_valid serves all four lanes and leads the scan outputs above the centre column's
+# channel, between the capture macros.
 for {set lane 0} {$lane < 4} {incr lane} {
     set left [expr {[lane_left $lane] + $wide_width}]
-    set right [expr {$left + $lane_channel}]
-    set bits {}
-    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
-        lappend bits corr_data\[$bit\]
-    }
-    set_io_pin_constraint -pin_names $bits -region top:$left-$right
-    set_io_pin_constraint -pin_names $bits -group -order
+    set bits [lrange [bus corr_data 64] [expr {16 * $lane}] [expr {16 * $lane + 15}]]
+    place_pin_group "corr_data lane $lane" $bits north $left [expr {$left + $lane_channel}]
 }
-set_io_pin_constraint -pin_names [concat corr_valid [lmap bit {0 1 2 3 4 5 6 7} { set bit scan_out\[$bit\] }]] \
-    -region top:$centre_left-$centre_right
+place_pin_group "corr_valid and scan outputs" [concat corr_valid [bus scan_out 8]] north \
+    [expr {$centre_left + $capture_width}] $capture_east
 
-set adc_pins [list clk_core rst_core_n adc_valid]
-for {set bit 0} {$bit < 40} {incr bit} {
-    lappend adc_pins adc_data\[$bit\]
-}
-set_io_pin_constraint -pin_names $adc_pins -region bottom:$centre_left-$centre_right
+# ADC samples, clock and reset
+# Under the centre column, where the sample window sits, with the clock and its reset at the west end.
+place_pin_group "clk_core, reset and ADC samples" [concat clk_core rst_core_n adc_valid [bus adc_data 40]] \
+    south $centre_left $centre_right
 
-set test_pins [list test_mode scan_en]
-for {set bit 0} {$bit < 8} {incr bit} {
-    lappend test_pins scan_in\[$bit\]
-}
+# Test ports
+# Under lane 1, chain by chain in index order after the two mode inputs.
 set test_left [lane_left 1]
-set_io_pin_constraint -pin_names $test_pins -region bottom:$test_left-[expr {$test_left + $lane_width}]
-
-set bus_bottom [expr {$narrow_top + 0.5 * $narrow_height}]
-set trc_in_pins {}
-set trc_out_pins {}
-for {set bit 0} {$bit < 128} {incr bit} {
-    lappend trc_in_pins trc_in_data\[$bit\]
-    lappend trc_out_pins trc_out_data\[$bit\]
-}
-set_io_pin_constraint -pin_names $trc_in_pins -region left:$bus_bottom-$core_top
-set_io_pin_constraint -pin_names $trc_out_pins -region right:$bus_bottom-$core_top
-
-set apb_pins [list pclk presetn apb_sel apb_enable apb_write apb_ready apb_slverr]
-foreach {name width} {apb_addr 12 apb_wdata 32 apb_rdata 32} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend apb_pins $name\[$bit\]
-    }
-}
-set_io_pin_constraint -pin_names $apb_pins -region left:$core_bottom-[expr {$bus_bottom - 2.0}]
-
-place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
-    -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+place_pin_group "test ports" [concat test_mode scan_en [bus scan_in 8]] south \
+    $test_left [expr {$test_left + $lane_width}]
 
 # Every port has a pin on its own edge.
 set unplaced [lmap term [$block getBTerms] {
