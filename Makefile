@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route final gds views pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco final gds views pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -23,6 +23,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -58,7 +59,11 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAGES)/global_route.tcl
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAGES)/detail_route.tcl
 	$(PNR_RUN) $(STAGES)/detail_route.tcl > $(LOGS)/detail_route.log 2>&1
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(STAGES)/finish.tcl
+# ECO stage: timing repair on the routed database, routed again
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(STAGES)/eco.tcl flow/jcr/eco.tcl
+	$(PNR_RUN) $(STAGES)/eco.tcl > $(LOGS)/eco.log 2>&1
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAGES)/finish.tcl
 	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
 
 # Hand-off views: abstract LEF, netlist and SDC, and a timing model and SPEF for each corner,

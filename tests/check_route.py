@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Route check of a build after the GDS: router DRC, unrouted nets and slack at both corners."""
+"""Route check of a build after the GDS: router DRC, unrouted nets and slack at both corners of the routed ECO."""
 
 import argparse
 import re
@@ -45,7 +45,7 @@ def drc_report(path):
 
 
 def detail_route_log(path):
-    """Violations after the last iteration of detailed routing."""
+    """Violations after the last iteration of the last detailed routing."""
     text = read(path)
     if "Complete detail routing" not in text:
         raise Unreadable(f"{path} does not show detailed routing completed")
@@ -70,7 +70,7 @@ def net_report(path):
 def corner_slack(path):
     """Setup and hold WNS of each corner, in ps."""
     number = r"(-?\d+(?:\.\d+)?)"
-    pattern = re.compile(rf"^route (\w+): WNS {number} ps, TNS {number} ps, hold WNS {number} ps, hold TNS {number} ps$")
+    pattern = re.compile(rf"^eco (\w+): WNS {number} ps, TNS {number} ps, hold WNS {number} ps, hold TNS {number} ps$")
     slack = {}
     for line in read(path).splitlines():
         match = pattern.match(line)
@@ -95,9 +95,9 @@ def check(build, pending):
 
     steps = [
         ("drc", lambda: drc_report(build / "reports/final.drc.rpt"), DRC_KEY),
-        ("drc-log", lambda: detail_route_log(build / "logs/detail_route.log"), DRC_KEY),
+        ("drc-log", lambda: detail_route_log(build / "logs/eco.log"), DRC_KEY),
         ("nets", lambda: net_report(build / "reports/final.nets.txt"), NETS_KEY),
-        ("slack", lambda: corner_slack(build / "reports/route.corners.txt"), SLACK_KEY),
+        ("slack", lambda: corner_slack(build / "reports/eco.corners.txt"), SLACK_KEY),
     ]
     for name, read_figure, key in steps:
         try:

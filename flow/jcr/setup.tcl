@@ -82,6 +82,15 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 10
+# Hold repair keeps 20 ps of setup in hand. Without it, delay cells for the scan paths went onto nets that
+# the slowest functional paths share, and the router's wires then took the rest.
+set hold_setup_margin 20
+
+# ECO on the routed database
+# The router's extraction read setup about 5 ps worse and hold about 4 ps better at FF than sign-off did in
+# runs r07 and r08, so the rounds aim past the margins that those runs kept.
+set eco_setup_margin 25
+set eco_hold_margin 10
 
 # Finish
 # Plain fillers of every flavour, because each gap takes the flavour of its neighbours. Decap cells placed

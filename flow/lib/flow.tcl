@@ -78,3 +78,22 @@ proc report_corners {name} {
     }
     close $out
 }
+
+# Every input but the two clocks enters through a single buffer, which sign-off requires.
+proc check_port_buffers {} {
+    set bare {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND}} continue
+        if {[$term getName] in {clk_core pclk}} continue
+        set loads [[$term getNet] getITerms]
+        # Unread inputs have no load, and sign-off lists them.
+        if {![llength $loads]} continue
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} {
+            lappend bare [$term getName]
+        }
+    }
+    if {[llength $bare]} {
+        error "[llength $bare] inputs without their port buffer: [lrange $bare 0 9]"
+    }
+}

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 report_corners cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 # Timing repair can take out an input port's buffer, which sign-off requires, so ports left bare get one back.
 buffer_ports -inputs
 

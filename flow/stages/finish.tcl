@@ -3,7 +3,7 @@ source flow/jcr/setup.tcl
 source flow/lib/flow.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
-load_stage route $slow_corner
+load_stage eco $slow_corner
 
 filler_placement $filler_cells
 global_connect

@@ -19,10 +19,11 @@ report_corners global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 # Timing repair can take out an input port's buffer, which sign-off requires, so ports left bare get one back.
 buffer_ports -inputs
 detailed_placement
+check_port_buffers
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 
 estimate_parasitics -global_routing
