@@ -108,11 +108,15 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	done; \
 	exit $$status
 
-# Pictures of the floorplan, the placement and the routed block
-pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png
+# Pictures of the floorplan, the placement and the routed block, and the routed cells coloured by unit
+pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png \
+    $(BUILD)/pictures/units.png
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 	STAGE=$* $(VIEWER_RUN) $(STAGES)/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+$(BUILD)/pictures/units.png: $(BUILD)/final.odb $(STAGES)/unit_picture.py flow/jcr/setup.tcl | $(LOGS)
+	python3 $(STAGES)/unit_picture.py $(BUILD)/final.def -o $@ > $(LOGS)/unit_picture.log 2>&1
 
 # Hand-off pin table of the routed block, committed in handoff/ with the other views
 pin-table: $(VIEWS)/pins.csv
