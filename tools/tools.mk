@@ -13,6 +13,11 @@ PNR_RUN = taskset -c $(PNR_CPUS) $(PNR) -exit
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
 
+# Hand-off SDCs and the checks of the views: OpenSTA, the sign-off's own timer, on the router's cores. laypnr
+# read the port budgets and the timing model's bus pins otherwise than sign-off does (README.rst).
+TIMER ?= sta
+TIMER_RUN = taskset -c $(PNR_CPUS) $(TIMER) -no_init -exit
+
 # Equivalence: eqcheck proves the final netlist against gatesyn's reference of the RTL, on the router's cores.
 EQUIV_RUN = taskset -c $(PNR_CPUS) tools/equiv.sh
 
