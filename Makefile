@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco final gds views pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco final gds views pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -66,14 +66,82 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAGES)/eco.tcl flow/jcr/eco.tcl
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAGES)/finish.tcl
 	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
 
-# Hand-off views: abstract LEF, netlist and SDC, and a timing model and SPEF for each corner,
-# each corner in a session of its own
+# Hand-off views: abstract LEF and netlist, a timing model and SPEF for each corner, and an SDC for each mode
+# and corner. Each corner's model is written in a session of its own, because with both corners loaded the
+# fast model gets the slow delays.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/jcr_SS.lib $(VIEWS)/jcr_FF.lib $(BUILD)/final.gds
+VIEW_CORNERS := SS FF
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/jcr_$(mode)_%.sdc))
+ARRIVAL := $(BUILD)/port_arrival
+MODEL_CHECK := $(BUILD)/model_check
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS)/jcr_%.lib: $(BUILD)/final.odb $(STAGES)/views.tcl
+.PHONY: handoff views-check views-check-bad
+.SECONDARY: $(VIEW_SDCS:$(VIEWS)/jcr_%.sdc=$(ARRIVAL)/%.txt) $(VIEW_CORNERS:%=$(MODEL_CHECK)/netlist_%.txt)
+
+views: $(VIEWS)/jcr.lef $(VIEWS)/jcr.v $(VIEW_CORNERS:%=$(VIEWS)/jcr_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/jcr_%.spef) \
+    $(VIEW_SDCS) $(VIEWS)/pins.csv $(BUILD)/final.gds
+
+$(VIEWS)/jcr_%.lib $(VIEWS)/jcr_%.spef: $(BUILD)/final.odb $(STAGES)/views.tcl $(SETUP) constraints/jcr.sdc
 	mkdir -p $(VIEWS)
 	CORNER=$* $(PNR_RUN) $(STAGES)/views.tcl > $(LOGS)/views_$*.log 2>&1
+
+# The slow corner's session writes the abstract and the netlist too.
+$(VIEWS)/jcr.lef $(VIEWS)/jcr.v: $(VIEWS)/jcr_SS.lib ;
+
+# Clock arrival at the registers that the budgets count from, with the mode's own slack, per mode and corner
+$(ARRIVAL)/%.txt: $(VIEWS)/jcr.v $(VIEW_CORNERS:%=$(VIEWS)/jcr_%.spef) $(STAGES)/port_arrival.tcl flow/lib/timer.tcl \
+    $(SETUP) $(SDC)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(TIMER_RUN) $(STAGES)/port_arrival.tcl \
+	    > $(LOGS)/port_arrival_$*.log 2>&1
+
+$(VIEWS)/jcr_%.sdc: $(ARRIVAL)/%.txt $(STAGES)/handoff_sdc.tcl
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(TIMER_RUN) $(STAGES)/handoff_sdc.tcl \
+	    > $(LOGS)/handoff_sdc_$*.log 2>&1
+
+# Copies of the abstract, the timing models and the pin table for handoff/, where they are committed
+handoff: $(VIEWS)/jcr.lef $(VIEWS)/jcr_SS.lib $(VIEWS)/jcr_FF.lib $(VIEWS)/pins.csv
+	mkdir -p handoff
+	cp $^ handoff/
+
+# Port arcs of the routed netlist, and of the timing model read as a cell in the netlist's clocks and loads
+$(MODEL_CHECK)/netlist_%.txt: $(VIEWS)/jcr.v $(VIEWS)/jcr_%.spef tests/check_timing_model.tcl flow/lib/timer.tcl \
+    $(SETUP) constraints/jcr.sdc
+	mkdir -p $(MODEL_CHECK)
+	SIDE=netlist CORNER=$* OUT=$@ $(TIMER_RUN) tests/check_timing_model.tcl > $(LOGS)/model_check_netlist_$*.log 2>&1
+
+$(MODEL_CHECK)/model_%.txt: $(VIEWS)/jcr_%.lib $(MODEL_CHECK)/netlist_%.txt tests/check_timing_model.tcl
+	SIDE=model CORNER=$* MODEL=$< ENVIRONMENT=$(MODEL_CHECK)/netlist_$*.txt.sdc OUT=$@ \
+	    $(TIMER_RUN) tests/check_timing_model.tcl > $(LOGS)/model_check_model_$*.log 2>&1
+
+# Each hand-off SDC against its mode's own SDC, and each timing model against the routed netlist
+views-check: $(VIEW_SDCS) $(VIEW_SDCS:$(VIEWS)/jcr_%.sdc=$(ARRIVAL)/%.txt) $(VIEW_CORNERS:%=$(MODEL_CHECK)/model_%.txt) \
+    tests/check_handoff_sdc.tcl tests/check_timing_model.py
+	@status=0; \
+	for sdc in $(VIEW_SDCS:$(VIEWS)/jcr_%.sdc=%); do \
+	    log=$(LOGS)/check_handoff_sdc_$$sdc.log; \
+	    MODE=$${sdc%_*} CORNER=$${sdc#*_} $(TIMER_RUN) tests/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|  )' $$log; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	    python3 tests/check_timing_model.py $(MODEL_CHECK)/netlist_$$corner.txt $(MODEL_CHECK)/model_$$corner.txt \
+	        || status=1; \
+	done; \
+	exit $$status
+
+# Both checks on a bad input, where each must find differences: the ADC budget counted from the clock port
+# alone, and the fast corner's model against the slow corner's netlist
+views-check-bad: $(VIEWS)/jcr_func_SS.sdc $(MODEL_CHECK)/netlist_SS.txt $(VIEWS)/jcr_FF.lib \
+    tests/cases/handoff_sdc_adc_from_port.sdc
+	-MODE=func CORNER=SS EXTRA_SDC=tests/cases/handoff_sdc_adc_from_port.sdc $(TIMER_RUN) tests/check_handoff_sdc.tcl \
+	    > $(LOGS)/check_handoff_sdc_bad.log 2>&1
+	grep -E '^(PASS|FAIL|  )' $(LOGS)/check_handoff_sdc_bad.log
+	grep -q '^hand-off SDC func SS: FAIL' $(LOGS)/check_handoff_sdc_bad.log
+	SIDE=model CORNER=SS MODEL=$(VIEWS)/jcr_FF.lib ENVIRONMENT=$(MODEL_CHECK)/netlist_SS.txt.sdc \
+	    OUT=$(MODEL_CHECK)/model_FF_as_SS.txt $(TIMER_RUN) tests/check_timing_model.tcl > $(LOGS)/model_check_bad.log 2>&1
+	python3 tests/check_timing_model.py $(MODEL_CHECK)/netlist_SS.txt $(MODEL_CHECK)/model_FF_as_SS.txt; test $$? -eq 1
 
 # The whole sign-off, rebuilt from a clean checkout: the flow, the views, the command and the own checks
 signoff: flow views
@@ -83,6 +151,8 @@ signoff: flow views
 	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
 	bash tests/run_divider_phase.sh
 	bash tests/run_reset_xcheck.sh
+	$(MAKE) route-check
+	$(MAKE) views-check views-check-bad
 
 # GDS merge of the final DEF with the cells' layouts, in KLayout
 KLAYOUT ?= klayout
@@ -117,6 +187,12 @@ $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 
 $(BUILD)/pictures/units.png: $(BUILD)/final.odb $(STAGES)/unit_picture.py flow/jcr/setup.tcl | $(LOGS)
 	python3 $(STAGES)/unit_picture.py $(BUILD)/final.def -o $@ > $(LOGS)/unit_picture.log 2>&1
+
+# The small pictures of the README and the specification, committed in doc/
+doc-pictures: $(BUILD)/final.odb $(STAGES)/picture.tcl $(STAGES)/unit_picture.py
+	STAGE=final WIRES=1 RESOLUTION=0.5 PICTURE=doc/layout.png $(VIEWER_RUN) $(STAGES)/picture.tcl \
+	    > $(LOGS)/picture_doc.log 2>&1
+	python3 $(STAGES)/unit_picture.py $(BUILD)/final.def -o doc/placement.png > $(LOGS)/unit_picture_doc.log 2>&1
 
 # Hand-off pin table of the routed block, committed in handoff/ with the other views
 pin-table: $(VIEWS)/pins.csv

@@ -136,3 +136,16 @@ scheme = "qualified"
 from = ["u_apb.read_data", "u_apb.access_error"]
 gated_by = ["u_apb.u_acknowledge_sync"]
 reason = "the core holds the read data and error flag while the acknowledge is high, and pclk takes them only after the synchronized acknowledge"
+
+# Committed hand-off views, each equal to the one that make views has just built
+[[rebuilt]]
+committed = "handoff/jcr.lef"
+built = "build/jcr/views/jcr.lef"
+
+[[rebuilt]]
+committed = "handoff/jcr_*.lib"
+built = "build/jcr/views/jcr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/pins.csv"
+built = "build/jcr/views/pins.csv"
