@@ -81,6 +81,12 @@ name = "rst_core_n"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
+# test_mode is free in shift, where the SDC gives it a fifth of the period, as for scan_en in the flow
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
 # Scan ports: 40% of their chain's clock period in the SDC, held here to at least the ADC's budget
 [[timing.port]]
 name = "scan_in*"
