@@ -575,20 +575,35 @@ stays what chip integration plans with.
             south edge: clk_core, rst_core_n, adc_data, adc_valid (centre)
  W: trc_in_data, APB, through-bus stage 1        E: trc_out_data, through-bus stage 2
 
-Each lane is a column about 62 um wide. Its bank A macros stand on the
+Each lane is a column about 57 um wide. Its bank A macros stand on the
 column's west side, mirrored so that their pins face east, and its bank B
-macros on the east side, unmirrored, so that their pins face west. The
-channel between them, about 28 um wide, holds the bank select, the
-coefficient register, the parity check, the multipliers, the adder tree
-and the output register, which sits at the north edge under the lane's
-corr_data pins. The tap select and window register sit at the foot of the
-column. The centre column, about 45 um wide, holds from the south clkgen at
-the clock entry, the input register and delay line, the phase generator,
-the jitter estimator, the calibration engine and the four capture macros.
-The through-bus flops stand at the west and east edges, and the bus
-crosses on M6 over the upper part of the columns, with its repeaters in the
-lane channels and away from the sample distribution at the foot. The APB
-slave sits at the west edge.
+macros on the east side, unmirrored, so that their pins face west, so both
+face the lane's channel of 23.4 um. The centre column, 45 um wide, holds
+the four capture macros at its top with a channel of 11.6 um between them.
+
+The plan put each lane's bank select, coefficient register, multipliers,
+adder tree and output register in its channel, the tap select at the foot
+of its column, and the sample window, phase generator, estimator and
+calibration engine in the centre column. The standard cells are placed by
+the timing-driven placer without fences, because a region keeps every
+other cell out, the clock-tree and repair buffers included, and the
+channels then lose the buffers that their own registers need. The
+placement picture (``doc/placement.png``, run r09) shows where each unit
+came to lie. Each lane's bank logic runs along its channel beside the
+macros' read pins. Lanes 2 and 3 keep their multipliers and adder trees in
+their own columns, while those of lanes 0 and 1 sit at the foot of the
+centre column and of lane 1, beside the sample window, because the
+calibration engine fills lane 1's channel and the channel between the
+capture macros. The estimator, the phase generator and the APB slave sit at
+the foot of lanes 0 and 1, near the APB pins. The through-bus flops stand
+near the west and east edges, and the bus crosses on M6 over the columns.
+
+Every signal pin is placed by rule, and the integration notes give the
+rule, the pitch of each group and the pin table. In short, the
+through-bus enters on the west edge and leaves on the east edge at the same
+heights, each lane's corr_data lies above its channel, the ADC samples and
+clk_core enter under the centre column, and the APB pins lie on the west
+edge below the bus.
 
 Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps
 on M5 and M6 that also reach the macros' M4 pins, and a mesh on M8 and M9

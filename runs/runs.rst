@@ -19,4 +19,5 @@ r05   7da88c6           GDS            +16.0    0       +9.4    6 edges    0    
 r06   7da88c6 layout    sign-off       +20.5    0       +9.7               0     (65.3% util) r06-first-signoff.rst
 r07   dae5981 layout    SIGNOFF PASS   +15.8    0       +8.7    4 edges    0     (65.5% util) r07-signoff-pass.rst
 r08   9dea748           SIGNOFF PASS   +20.7    0       +5.2    3 edges    0     (65.5% util) r08-signoff-pass-clean.rst
+r09   dec9e37           SIGNOFF PASS   +28.8    0       +12.4   4 edges    0     (65.5% util) r09-pin-order-closure.rst
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

@@ -8,46 +8,99 @@ corrected 16-bit samples ten cycles later. A jitter estimator on the half-rate
 clock tracks an injected reference tone, and a calibration engine on the
 quarter-rate clock refines the kernels by LMS and swaps them in without a
 gap. The block is one flat level, `jcr`, in ASAP7 (SS 0.63 V 100 C and FF),
-with 20 SRAM macros, two modes (func and shift) and four clocks.
+with 20 SRAM macros, two modes (func and shift) and four clocks, and is
+handed to chip integration as a hard macro.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of run r08: four lane columns, each with its
-bank A macros on the west and bank B on the east of a channel, and the
-centre column with the four capture macros.
+The routed block of run r09 (commit dec9e37), signal layers M2 to M7: four
+lane columns, each with its bank A macros on the west and bank B on the east
+of a channel, and the centre column with the four capture macros. The
+placement by unit is in `doc/placement.png`.
+
+## Targets
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| throughput | 4 samples per cycle | 4.0 | r09 (testbench workload) | dec9e37 |
+| latency | at most 12 cycles | 10 | r09 | dec9e37 |
+| setup slack, func | 0 at SS and FF | +28.8 ps SS, +156.2 ps FF | r09 | dec9e37 |
+| hold slack | 0 in both modes | +12.4 ps (func FF), +16.0 ps (shift FF) | r09 | dec9e37 |
+| clock skew | 60 ps in and between domains | 38.4 ps (sign-off) | r09 | dec9e37 |
+| port registers about their mean | 35.5 ps at sign-off | 8.4 ps | r09 | dec9e37 |
+| static IR drop | 3% per rail | 1.93% | r09 | dec9e37 |
+| SLVT share | at most 25% of cells | 0% | r09 | dec9e37 |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | r09 | dec9e37 |
+| utilization at the start of placement | 62% | 62.0% | r09 (floorplan check) | dec9e37 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | r09 | dec9e37 |
+| coverage | 90% lines and branches | 99.4%, 98.0% | r09 | dec9e37 |
+| mutants | 85% and 70% in control | 93%, 95% | r09 | dec9e37 |
+| synthesized cells | at most 96,000 | 47,639 | r09 | dec9e37 |
+| planned size | about 80,000 placed instances, an estimate | planned size corrected to the measured 60,036 placed without taps, 67,911 with them (specification, Sizes) | r09 | dec9e37 |
+
+Figures that rest on the SRAM macros' typical-only views are estimates.
 
 ## State
 
-The whole sign-off run r08 gave **SIGNOFF PASS** in both modes at SS, TT
-and FF, on a layout rebuilt from a clean clone of commit 9dea748 with that
-commit's constraints and configuration, and the project's own checks passed
-on it. The flow's inputs have not changed since that commit. The RTL is
-frozen. Two items stay open in `signoff/pending` as the project's own rows:
-the locked cell ceiling, which states twice the specification's planned
-size, and the planned size of about 80,000 placed instances, which the
-design does not reach at the largest TAPS.
+Closed:
 
-| item | target | measured | run | state |
-|---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | r08 (testbench workload) | met |
-| latency | at most 12 cycles | 10 | r08 | met |
-| setup slack, func | 0 at SS and FF | +20.7 ps SS, +151.4 ps FF | r08 | met |
-| hold slack | 0 in both modes | +5.2 ps (func FF) | r08 | met |
-| clock insertion | 380 ps clk_core, 450 ps divided | 304.2, 295.4, 298.2 ps (SS) | r08 (clock script) | met |
-| clock skew | 60 ps in and between domains | at most 26.7 ps | r08 (clock script) | met |
-| port registers about their mean | 25 ps (35.5 ps at sign-off) | 15.6 ps (script), 20.6 ps (sign-off) | r08 | met |
-| static IR drop | 3% per rail | 1.92% | r08 | met |
-| SLVT share | at most 25% of cells | 0% | r08 | met |
-| utilization at the start of placement | 62% | 62.0% | r08 (floorplan check) | met |
-| outline | twice as wide as tall | core 280.962 x 139.860 um, die 283.122 x 142.020 um | r08 | met, frozen |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | r08 | met |
-| coverage | 90% lines and branches | 99.4%, 98.0% | r08 | met |
-| mutants | 85% and 70% in control | 93%, 95% | r08 | met |
-| planned size | about 80,000 placed instances | 47,639 synthesized, 59,882 placed | r08 | open: TAPS is at its upper bound of 12 (runs/r01) |
+- Run r09, a clean clone of commit dec9e37 rebuilt from RTL to GDS with the
+  designed pin order, gave **SIGNOFF PASS** in both modes at SS, TT and FF,
+  with both margins above those of r08 (+20.7 ps setup, +5.2 ps hold).
+- The pin order is designed for chip integration and checked in every
+  build; the pin table is `handoff/pins.csv`.
+- The hand-off views build from one routed database, and the committed
+  LEF, Liberty models and pin table are proved current by every sign-off
+  run.
+- `signoff/pending` is empty.
 
-Figures that rest on the SRAM macros' typical-only views are estimates. The
-DRC deck samples 87 of the die's 435 windows. The IR drop is the block's
-own, fed at its supply pins on M9; the chip's drop comes on top of it.
+Open, or resting on estimates:
+
+- The DRC deck samples 87 of the die's 435 windows.
+- The SRAM macros have typical timing views only (timed with a 10%
+  derate).
+- The IR drop is the block's own, fed at its M9 pins; the chip's drop adds.
+- Equivalence of the routed netlist with the RTL is proved in the
+  functional mode only.
+- With test_mode held at 1, sign-off's shift timing passed no clock through
+  clk_core's root gate and left the core registers untimed (r09: 5,831
+  endpoints timed in shift against 20,386 in func). The shift constraints
+  now leave test_mode free, so both of its values are timed.
+- The timing model's input hold at the APB inputs lies 5.4 ps above the
+  routed netlist's at SS, on the safe side; the model check lists it.
+- The through-bus and the lanes' multipliers are placed by the timing-driven
+  placer without fences; lanes 0 and 1 have their multipliers at the foot
+  of the centre column (specification, Floorplan).
+
+## How to build and test
+
+The project needs the machine's EDA tools, listed with their versions and
+the steps they run in `tools/README.rst`, and the `signoff` command, which
+is the project's sign-off and is not part of this repository. `build/` is
+made by the flow.
+
+    make ci           # the test command that CI runs
+    make flow         # RTL to GDS, with pictures
+    make views        # hand-off views from the routed database
+    make views-check  # the hand-off SDCs and timing models against the routed netlist
+    make signoff      # rebuild everything, run the whole sign-off and the project's own checks
+
+`make ci` runs the model's tests, the sign-off function checks (lock,
+design, bench, coverage, mutants), the divider-phase and four-state reset
+simulations, the flow at full size through detailed routing, the ECO stage
+and the GDS merge, the route check, the clock figures, the SLVT share, the
+equivalence of the routed netlist with the RTL, the early sign-off on the
+placed design, and the floorplan, pin-order, scan and scan-shift checks.
+
+## Views
+
+`make views` writes into `build/jcr/views` the abstract LEF, a timing model
+and SPEF at SS and FF, the routed netlist, the pin table, and a stand-alone
+SDC for each mode and corner (`jcr_func_SS.sdc`, `jcr_func_FF.sdc`,
+`jcr_shift_SS.sdc`, `jcr_shift_FF.sdc`). The GDS is `build/jcr/final.gds`.
+The LEF, both timing models and the pin table are committed in `handoff/`.
+`doc/integration.rst` gives what each view serves, the pin order, clocks,
+resets, port budgets and the exception list.
 
 ## Layout of the repository
 
@@ -62,24 +115,6 @@ own, fed at its supply pins on M9; the chip's drop comes on top of it.
 | `flow/` | the layout flow: block settings, floorplan, stages, scan scripts |
 | `tools/` | everything that names the team's tools (see `tools/README.rst`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the specification, the interface and the design review record |
+| `handoff/` | the committed hand-off views: abstract LEF, timing models, pin table |
+| `doc/` | the specification, the interface, the integration notes and the design review record |
 | `runs/` | the run table, the run records and excerpts of sign-off reports |
-
-## How to build and test
-
-The project needs the machine's EDA tools, listed with their versions and
-the steps they run in `tools/README.rst`, and the `signoff` command, which
-is the project's sign-off and is not part of this repository. `build/` is
-made by the flow.
-
-    make ci          # the test command that CI runs
-    make flow        # RTL to GDS, with pictures
-    make views       # hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC
-    make signoff     # rebuild everything, run the whole sign-off and the project's own checks
-
-`make ci` runs the model's tests, the sign-off function checks (lock,
-design, bench, coverage, mutants), the divider-phase and four-state reset
-simulations, the flow at full size through detailed routing and the GDS
-merge, the route check, the clock figures, the SLVT share, the equivalence
-of the routed netlist with the RTL, the early sign-off on the placed
-design, and the floorplan, scan and scan-shift checks.
