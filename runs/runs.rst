@@ -20,4 +20,5 @@ r06   7da88c6 layout    sign-off       +20.5    0       +9.7               0    
 r07   dae5981 layout    SIGNOFF PASS   +15.8    0       +8.7    4 edges    0     (65.5% util) r07-signoff-pass.rst
 r08   9dea748           SIGNOFF PASS   +20.7    0       +5.2    3 edges    0     (65.5% util) r08-signoff-pass-clean.rst
 r09   dec9e37           SIGNOFF PASS   +28.8    0       +12.4   4 edges    0     (65.5% util) r09-pin-order-closure.rst
+r10   9d9bd41           SIGNOFF PASS   +28.8    0       +12.4   4 edges    0     (65.5% util) r10-release-1.0.rst
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

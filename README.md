@@ -13,29 +13,33 @@ handed to chip integration as a hard macro.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of run r09 (commit dec9e37), signal layers M2 to M7: four
+The routed block of runs r09 and r10 (commits dec9e37 and 9d9bd41, one
+layout), signal layers M2 to M7: four
 lane columns, each with its bank A macros on the west and bank B on the east
 of a channel, and the centre column with the four capture macros. The
 placement by unit is in `doc/placement.png`.
 
 ## Targets
 
+Figures of run r10, the release 1.0 sign-off of commit 9d9bd41, whose layout
+equals that of run r09 (commit dec9e37).
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | r09 (testbench workload) | dec9e37 |
-| latency | at most 12 cycles | 10 | r09 | dec9e37 |
-| setup slack, func | 0 at SS and FF | +28.8 ps SS, +156.2 ps FF | r09 | dec9e37 |
-| hold slack | 0 in both modes | +12.4 ps (func FF), +16.0 ps (shift FF) | r09 | dec9e37 |
-| clock skew | 60 ps in and between domains | 38.4 ps (sign-off) | r09 | dec9e37 |
-| port registers about their mean | 35.5 ps at sign-off | 8.4 ps | r09 | dec9e37 |
-| static IR drop | 3% per rail | 1.93% | r09 | dec9e37 |
-| SLVT share | at most 25% of cells | 0% | r09 | dec9e37 |
-| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | r09 | dec9e37 |
-| utilization at the start of placement | 62% | 62.0% | r09 (floorplan check) | dec9e37 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | r09 | dec9e37 |
-| coverage | 90% lines and branches | 99.4%, 98.0% | r09 | dec9e37 |
-| mutants | 85% and 70% in control | 93%, 95% | r09 | dec9e37 |
-| synthesized cells | at most 96,000 | 47,639 | r09 | dec9e37 |
+| throughput | 4 samples per cycle | 4.0 | r10 (testbench workload) | 9d9bd41 |
+| latency | at most 12 cycles | 10 | r10 | 9d9bd41 |
+| setup slack, func | 0 at SS and FF | +28.8 ps SS, +156.2 ps FF | r10 | 9d9bd41 |
+| hold slack | 0 in both modes | +12.4 ps (func and shift, FF) | r10 | 9d9bd41 |
+| clock skew | 60 ps in and between domains | 38.4 ps (sign-off) | r10 | 9d9bd41 |
+| port registers about their mean | 35.5 ps at sign-off | 8.4 ps | r10 | 9d9bd41 |
+| static IR drop | 3% per rail | 1.93% | r10 | 9d9bd41 |
+| SLVT share | at most 25% of cells | 0% | r10 (own check) | 9d9bd41 |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | r10 | 9d9bd41 |
+| utilization at the start of placement | 62% | 62.0% | r10 (floorplan check) | 9d9bd41 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | r10 | 9d9bd41 |
+| coverage | 90% lines and branches | 99.4%, 98.0% | r10 | 9d9bd41 |
+| mutants | 85% and 70% in control | 93%, 95% | r10 | 9d9bd41 |
+| synthesized cells | at most 96,000 | 47,639 | r10 | 9d9bd41 |
 | planned size | about 80,000 placed instances, an estimate | planned size corrected to the measured 60,036 placed without taps, 67,911 with them (specification, Sizes) | r09 | dec9e37 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates.
@@ -44,9 +48,12 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 
 Closed:
 
-- Run r09, a clean clone of commit dec9e37 rebuilt from RTL to GDS with the
-  designed pin order, gave **SIGNOFF PASS** in both modes at SS, TT and FF,
-  with both margins above those of r08 (+20.7 ps setup, +5.2 ps hold).
+- Release 1.0 is commit 9d9bd41. A clean clone of it gave **SIGNOFF PASS**
+  in `make signoff` (synthesis to GDS, the views, the whole sign-off in both
+  modes at SS, TT and FF, and the project's own checks), and the release
+  bars (`signoff run --release`) passed too (run r10).
+- Run r09 closed the block again with the designed pin order, both margins
+  above those of r08 (+20.7 ps setup, +5.2 ps hold).
 - The pin order is designed for chip integration and checked in every
   build; the pin table is `handoff/pins.csv`.
 - The hand-off views build from one routed database, and the committed
@@ -65,12 +72,25 @@ Open, or resting on estimates:
 - With test_mode held at 1, sign-off's shift timing passed no clock through
   clk_core's root gate and left the core registers untimed (r09: 5,831
   endpoints timed in shift against 20,386 in func). The shift constraints
-  now leave test_mode free, so both of its values are timed.
+  now leave test_mode free, so both of its values are timed (r10).
 - The timing model's input hold at the APB inputs lies 5.4 ps above the
   routed netlist's at SS, on the safe side; the model check lists it.
 - The through-bus and the lanes' multipliers are placed by the timing-driven
   placer without fences; lanes 0 and 1 have their multipliers at the foot
   of the centre column (specification, Floorplan).
+
+## Release 1.0
+
+Release 1.0 is commit 9d9bd41. From a clean clone of it beside the locked
+limits, `make signoff` rebuilt the block from RTL to GDS, wrote the views,
+ran the whole sign-off (SIGNOFF PASS, 30 checks passed, four with nothing
+to judge) and the project's own checks (all passed, each bad input
+failing as it must), and `signoff run signoff/jcr.toml --release` gave
+SIGNOFF PASS under the release bars. The record is
+`runs/r10-release-1.0.rst`, with the verdict lines in
+`runs/excerpts/r10-signoff.txt` and `runs/excerpts/r10-release.txt`. The
+hand-off is `build/jcr/final.gds`, the views of `make views`, and the
+committed `handoff/` files.
 
 ## How to build and test
 
