@@ -75,6 +75,16 @@ Open, or resting on estimates:
   now leave test_mode free, so both of its values are timed (r10).
 - The timing model's input hold at the APB inputs lies 5.4 ps above the
   routed netlist's at SS, on the safe side; the model check lists it.
+- Limits of the project's own checks: the pin-order check holds the rule as
+  written in the check itself (a change of rule means editing both it and
+  the floorplan script), checks order, edge, layer and level but not pin
+  spacing or size; the timing-model check compares each port group's worst
+  figure and each port's set of arcs, not every arc's value; the placement
+  picture draws about 3,200 cells that timing repair rebuilt as top level,
+  because their names no longer carry a unit; the clock script measures
+  nominal arrivals, so the derated difference of about 48 ps between the
+  clk_core and clk_half trees on crossing paths (run r09) shows only in the
+  sign-off's paths.
 - The through-bus and the lanes' multipliers are placed by the timing-driven
   placer without fences; lanes 0 and 1 have their multipliers at the foot
   of the centre column (specification, Floorplan).
