@@ -81,10 +81,10 @@ Open, or resting on estimates:
   spacing or size; the timing-model check compares each port group's worst
   figure and each port's set of arcs, not every arc's value; the placement
   picture draws about 3,200 cells that timing repair rebuilt as top level,
-  because their names no longer carry a unit; the clock script measures
-  nominal arrivals, so the derated difference of about 48 ps between the
-  clk_core and clk_half trees on crossing paths (run r09) shows only in the
-  sign-off's paths.
+  because their names no longer carry a unit; the clock script compares
+  the latest arrivals at the registers, so the 48 ps between a late
+  clk_core launch and an early clk_half capture on crossing paths (run r09)
+  shows only in the sign-off's paths.
 - The through-bus and the lanes' multipliers are placed by the timing-driven
   placer without fences; lanes 0 and 1 have their multipliers at the foot
   of the centre column (specification, Floorplan).
