@@ -1,16 +1,27 @@
 # Mbira-JCR build
 DESIGN := jcr
-BUILD := build/$(DESIGN)
-LOGS := $(BUILD)/logs
 STAGES := flow/stages
+
+# An ECO (JCR_ECO=eco1) builds in a folder of its own, from release 1.1's routed database and a patched copy of
+# the RTL, testbench and models. Without it, make builds release 1.1.
+JCR_ECO ?=
+export JCR_ECO
+BASE_BUILD := build/$(DESIGN)
+BUILD := $(BASE_BUILD)$(if $(JCR_ECO),_$(JCR_ECO))
+LOGS := $(BUILD)/logs
+SOURCE := $(BUILD)/src
 
 include tools/tools.mk
 
+ifeq ($(JCR_ECO),)
 RTL := $(sort $(wildcard rtl/*.sv))
+else
+RTL := $(SOURCE)/design.json
+endif
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco final gds views pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco eco-source final gds views pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -63,8 +74,30 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAGES)/detail_route.tcl
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAGES)/eco.tcl flow/jcr/eco.tcl
 	$(PNR_RUN) $(STAGES)/eco.tcl > $(LOGS)/eco.log 2>&1
 
+ifeq ($(JCR_ECO),)
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAGES)/finish.tcl
 	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
+else
+# ECO 1 on release 1.1's routed database: the patch's cells and the spare cells in filler gaps, and the
+# changed nets routed again
+$(BUILD)/final.odb: $(BASE_BUILD)/final.odb $(BUILD)/synth.v $(STAGES)/eco_change.tcl flow/jcr/eco1.tcl \
+    flow/jcr/spare_cells.tcl flow/lib/eco_place.tcl $(SETUP) $(SDC) | $(LOGS)
+	$(PNR_RUN) $(STAGES)/eco_change.tcl > $(LOGS)/eco_change.log 2>&1
+endif
+
+# Patched copy of the RTL, testbench and models, with the design description that points to it
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) design.json eco/design_json.py \
+    eco/bench_tests.txt
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl tb model $(SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(SOURCE) < $$patch || exit 1; done
+	python3 eco/design_json.py $(SOURCE) eco/bench_tests.txt > $@.tmp
+	mv $@.tmp $@
+
+eco-source: $(SOURCE)/design.json
 
 # Hand-off views: abstract LEF and netlist and SPEF for each corner, and for each speed grade a timing model for
 # each corner and an SDC for each mode and corner. Each corner's model is written in a session of its own, because

@@ -1,5 +1,6 @@
 # Sign-off entries of the jcr block common to both speed grades: macros, inserted scan ports, drivers and
-# loads, shift budgets, allowances, crossings and the committed hand-off views. Each grade's configuration
+# loads, shift budgets, allowances and crossings. The committed hand-off views are ECO 1's, so their
+# [[rebuilt]] entries stand in signoff/jcr_eco1_common.toml. Each grade's configuration
 # includes this file beside its own locked limits.
 # Own overwrite models: the kit's OR each write into the stored word
 [[macro]]
@@ -121,16 +122,3 @@ scheme = "qualified"
 from = ["u_apb.read_data", "u_apb.access_error"]
 gated_by = ["u_apb.u_acknowledge_sync"]
 reason = "the core holds the read data and error flag while the acknowledge is high, and pclk takes them only after the synchronized acknowledge"
-
-# Committed hand-off views, each equal to the one that make views has just built
-[[rebuilt]]
-committed = "handoff/jcr.lef"
-built = "build/jcr/views/jcr.lef"
-
-[[rebuilt]]
-committed = "handoff/jcr_*.lib"
-built = "build/jcr/views/jcr_*.lib"
-
-[[rebuilt]]
-committed = "handoff/pins.csv"
-built = "build/jcr/views/pins.csv"

@@ -8,6 +8,13 @@ set flow_sdc constraints/jcr.sdc
 set build_dir build/$design
 set threads 8
 
+# An ECO's layout and its patched copy of the RTL have a folder of their own
+if {[info exists ::env(JCR_ECO)] && $::env(JCR_ECO) ne ""} {
+    set base_build_dir $build_dir
+    set build_dir build/${design}_$::env(JCR_ECO)
+    set rtl_files [lsort [glob $build_dir/src/rtl/*.sv]]
+}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM

@@ -1,0 +1,1 @@
+# Tests of ECO 1 in the patched testbench, one plusarg line each

@@ -1,0 +1,31 @@
+# Sign-off entries of ECO 1 common to both speed grades: the layout held against release 1.1's routed
+# database, the ECO's own targets, and the committed hand-off views, which are the ECO'd layout's
+
+# Release 1.1's layout, rebuilt by make from the same commit
+[frozen]
+start = "build/jcr/final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER*"]
+reason = "filler cells give way to the patch's cells and the spare cells, and the rest of each gap is filled again"
+
+# Every cell of release 1.1 stays where it is; the patch and the spare cells are about 1% of the placed cells
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Committed hand-off views, each equal to the one that make views has just built from the ECO'd layout
+[[rebuilt]]
+committed = "handoff/jcr.lef"
+built = "build/jcr_eco1/views/jcr.lef"
+
+[[rebuilt]]
+committed = "handoff/jcr_*.lib"
+built = "build/jcr_eco1/views/jcr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/pins.csv"
+built = "build/jcr_eco1/views/pins.csv"
