@@ -21,7 +21,7 @@ endif
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco eco-source final gds views pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco eco-source final gds views own-checks pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -193,18 +193,39 @@ views-check-bad: $(foreach grade,$(VIEW_GRADES),$(VIEWS)/jcr_$(grade)_func_SS.sd
 	        $(MODEL_CHECK)/model_$${grade}_FF_as_SS.txt; test $$? -eq 1 || exit 1; \
 	done
 
-# The whole sign-off, rebuilt from a clean checkout: the flow, the views, the command and the own checks
+# The whole sign-off, rebuilt from a clean checkout: release 1.1's layout and ECO 1 on it, the views, the
+# command for both grades of each, and the own checks. Each sign-off run takes the memory of the machine,
+# so they run one after the other.
+ECOS := eco1
+
 signoff: flow views
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 	$(SIGNOFF) run signoff/$(DESIGN)_1600.toml --out build/signoff/$(DESIGN)_1600
-	$(MAKE) clock-report CLOCK_STAGE=final
-	python3 tests/check_vt_share.py $(BUILD)/final.def
-	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
+	$(MAKE) own-checks
 	bash tests/run_divider_phase.sh
 	bash tests/run_copy_checks_bad.sh
 	bash tests/run_reset_xcheck.sh
+	$(MAKE) views-check-bad
+	for eco in $(ECOS); do \
+	    $(MAKE) JCR_ECO=$$eco flow views || exit 1; \
+	    $(SIGNOFF) run signoff/$(DESIGN)_$$eco.toml --out build/signoff/$(DESIGN)_$$eco || exit 1; \
+	    $(SIGNOFF) run signoff/$(DESIGN)_1600_$$eco.toml --out build/signoff/$(DESIGN)_1600_$$eco || exit 1; \
+	    $(MAKE) JCR_ECO=$$eco own-checks || exit 1; \
+	done
+
+# The project's own checks of a routed layout: clock figures, SLVT share, floorplan, pins and scan chains with
+# the scan shift simulation, the router's result, and the hand-off views. An ECO's layout keeps the base's
+# floorplan, so it is held to the base's floorplan DEF.
+own-checks: $(BUILD)/final.gds
+	$(MAKE) clock-report CLOCK_STAGE=final
+	python3 tests/check_vt_share.py $(BUILD)/final.def
+ifeq ($(JCR_ECO),)
+	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
+else
+	bash tests/run_checks.sh $(BASE_BUILD)/scan_swap.def $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/scan_chains.txt
+endif
 	$(MAKE) route-check
-	$(MAKE) views-check views-check-bad
+	$(MAKE) views-check
 
 # GDS merge of the final DEF with the cells' layouts, in KLayout
 KLAYOUT ?= klayout
@@ -231,8 +252,17 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	exit $$status
 
 # Pictures of the floorplan, the placement and the routed block, and the routed cells coloured by unit
+ifeq ($(JCR_ECO),)
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png \
     $(BUILD)/pictures/units.png
+else
+pictures: $(BUILD)/pictures/final.png $(BUILD)/pictures/eco.png
+endif
+
+# An ECO's added cells over the base's placement
+$(BUILD)/pictures/eco.png: $(BUILD)/final.odb $(STAGES)/eco_picture.py $(STAGES)/unit_picture.py
+	python3 $(STAGES)/eco_picture.py $(BUILD)/final.def $(BUILD)/reports/eco_change.cells.txt -o $@ \
+	    > $(LOGS)/eco_picture.log 2>&1
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 	STAGE=$* $(VIEWER_RUN) $(STAGES)/picture.tcl > $(LOGS)/picture_$*.log 2>&1

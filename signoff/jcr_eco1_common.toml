@@ -4,9 +4,9 @@
 # Release 1.1's layout, rebuilt by make from the same commit
 [frozen]
 start = "build/jcr/final.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "filler cells give way to the patch's cells and the spare cells, and the rest of each gap is filled again"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["rows_good_*", "u_mac*/rows_good_9*"]
+reason = "the change's seven registers join the clock leaves of the registers that they pair with; the spare flops' clocks are tied low and stay off the tree"
 
 # Every cell of release 1.1 stays where it is; the patch and the spare cells are about 1% of the placed cells
 [[goal]]
@@ -16,6 +16,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change's 26 cells and the spare plan's 57 clusters of 12
+[[goal]]
+figure = "cells_added"
+max = 710
 
 # Committed hand-off views, each equal to the one that make views has just built from the ECO'd layout
 [[rebuilt]]

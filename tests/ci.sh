@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off
+# The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off, and
+# ECO 1 on that layout
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,6 +52,14 @@ step equiv make equiv
 step early signoff_step signoff/jcr.toml build/signoff/ci-early --early build/jcr/place.def
 step early-1600 signoff_step signoff/jcr_1600.toml build/signoff/ci-early-1600 --early build/jcr/place.def
 step floorplan-scan bash tests/run_checks.sh build/jcr/scan_swap.def build/jcr/place.def build/jcr/place.v build/jcr/scan_chains.txt
+
+# ECO 1: the patched copy's bench, the ECO stage on the layout routed above, its routing and equivalence
+step eco-source make JCR_ECO=eco1 eco-source
+step eco-function signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-function --only lock,design,bench
+step eco-flow make JCR_ECO=eco1 gds
+step eco-route make JCR_ECO=eco1 route-check
+step eco-equiv make JCR_ECO=eco1 equiv
+step eco-frozen signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-frozen --only frozen,goals
 
 echo
 for name in "${failures[@]}"; do

@@ -7,6 +7,11 @@
 set flop_master SDFHx1_ASAP7_75t_R
 set gate_flavour R
 
+# A flop's output drives about 50 um of wire within the slew limit at SS; farther loads get a buffer.
+set reach 50.0
+set buffer_master BUFx4_ASAP7_75t_R
+set ::eco_prefix eco1
+
 # Copies of a net through buffers and inverters: {net inverted} pairs, the net itself first
 proc net_copies {net} {
     set copies [list [list $net 0]]
@@ -99,10 +104,12 @@ proc eco_output_net {inst pin} {
     return $net
 }
 
+# A gate whose inputs come from up to a reach away without a buffer
 proc eco_gate {name master inputs x y} {
     set gate [eco_place_cell $name $master $x $y]
+    lassign [eco_center $gate] gx gy
     foreach {pin net} $inputs {
-        eco_connect $gate $pin $net
+        eco_connect $gate $pin [eco_reach $net $gx $gy $::reach $::buffer_master]
     }
     return $gate
 }
@@ -112,12 +119,12 @@ proc midpoint {a b} {
 }
 
 # The register nearest (x, y) on the ungated clk_core tree: a multiplier lane's, whose clock is core_clk
-proc nearest_register {x y} {
+proc nearest_register {x y {pattern {u_mac?\\/*$_*}}} {
     set best {}
     set best_distance {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match {u_mac?\\/*$_*} $name] || ![string match SDF* [[$inst getMaster] getName]]} {
+        if {![string match $pattern $name] || ![string match SDF* [[$inst getMaster] getName]]} {
             continue
         }
         lassign [eco_center $inst] cx cy
@@ -228,19 +235,12 @@ foreach {edge target} [list 7 $middle 8 $north] {
 }
 set good_8 $previous
 
-# Edges 9 and 10 in each lane: the lane's own copy of the flag, and the output registers' clear
+# Edges 9 and 10 in each lane: the lane's own copy of the flag beside the gate that clears the lane's
+# output registers. That clear is one gate's output, the valid register's D through an inverter. The core
+# reset reaches the gate late, so the dropped group joins its other input, stage_valid[4]'s complement,
+# which has a cycle of its own.
 foreach lane {0 1 2 3} valid $out_valids {
-    set place [eco_center $valid]
-    set flop [eco_register "u_mac$lane\\/rows_good_9\$_DFF_P_" $valid {*}$place]
-    set inverter [eco_gate eco1_mac${lane}_rows_good_9_inv INVx2_ASAP7_75t_$gate_flavour \
-        [list A [eco_pin_net $good_8 QN]] {*}$place]
-    eco_connect $flop D [eco_output_net $inverter Y]
-
-    # The clear of the lane's 16 data registers and its valid register is one gate's output, the valid
-    # register's D through an inverter. The core reset reaches that gate late, so the dropped group joins
-    # its other input, stage_valid[4]'s complement, which has a cycle of its own.
-    set clear [output_register_clear $valid]
-    set clear_gate [net_driver $clear]
+    set clear_gate [net_driver [output_register_clear $valid]]
     set stage_valid [eco_inst "u_mac$lane\\/stage_valid\\\[4\\\]\$_SDFF_PP0_"]
     set stage_pin {}
     foreach iterm [$clear_gate getITerms] {
@@ -251,8 +251,15 @@ foreach lane {0 1 2 3} valid $out_valids {
     if {$stage_pin eq ""} {
         error "[$clear_gate getName] does not take [$stage_valid getName]/QN"
     }
+
+    set place [eco_center $clear_gate]
+    set partner [nearest_register {*}$place "u_mac$lane\\\\/*\$_*"]
+    set flop [eco_register "u_mac$lane\\/rows_good_9\$_DFF_P_" $partner {*}$place]
+    set inverter [eco_gate eco1_mac${lane}_rows_good_9_inv INVx2_ASAP7_75t_$gate_flavour \
+        [list A [eco_pin_net $good_8 QN]] {*}$place]
+    eco_connect $flop D [eco_output_net $inverter Y]
     set gate [eco_gate eco1_mac${lane}_invalid OR2x2_ASAP7_75t_$gate_flavour \
-        [list A [eco_pin_net $stage_valid QN] B [eco_pin_net $flop QN]] {*}[eco_center $clear_gate]]
+        [list A [eco_pin_net $stage_valid QN] B [eco_pin_net $flop QN]] {*}$place]
     eco_connect $clear_gate $stage_pin [eco_output_net $gate Y]
 }
 

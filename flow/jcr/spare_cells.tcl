@@ -2,9 +2,9 @@
 #
 # Clusters of a fixed mix sit on a grid over the standard-cell area, with a second grid at half the pitch
 # over the units where a late fix is most likely. Each cluster's inputs are tied low by its own tie cell.
-# The spare flop is clocked from the nearest leaf of the ungated clk_core tree (that of a multiplier lane or a
-# coefficient register), so that its load is already in the tree, and it stays off the scan chains until a
-# change uses it.
+# The spare flop's clock is tied low like its other inputs, and it stays off the scan chains. On a leaf of
+# the tree its load cost a critical path 10 ps in the first trial, so a change that uses it joins it to the
+# nearest leaf and chain, as ECO 1 does for its own registers.
 
 set spare_mix {
     INVx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2xp5 XNOR2xp5 AOI22xp5 OAI22xp5 SDFHx1
@@ -13,7 +13,8 @@ set spare_flavour R
 
 # Grid pitch in um: a spare joins logic up to one pitch away (half a pitch in x and in y) and drives back as
 # far, so two pitches of buffered wire at about 0.4 ps/um stay near 60 ps, a tenth of 625 ps, at 70 um.
-# The base grid is denser than that, at 40 um, to reach about 1% of the placed cells.
+# The base grid is denser than that, at 40 um, and the dense grid's clusters bring the total to about 1% of
+# the placed cells.
 set spare_pitch 40.0
 set dense_pitch 20.0
 set dense_units {
@@ -77,15 +78,6 @@ foreach pattern $dense_units {
 }
 
 # Clusters
-set clock_sinks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {([string match {u_mac?\\/*$_*} $name] || [string match {u_coef?\\/tap_coef*} $name])
-        && [string match SDF* [[$inst getMaster] getName]]} {
-        lappend clock_sinks [list {*}[eco_center $inst] [eco_pin_net $inst CLK]]
-    }
-}
-
 set cluster 0
 foreach site $spare_sites {
     lassign $site x y
@@ -95,20 +87,10 @@ foreach site $spare_sites {
     foreach kind $spare_mix {
         set cell [eco_place_cell "spare_${cluster}_[incr index]_$kind" ${kind}_ASAP7_75t_$spare_flavour $x $y]
         foreach iterm [$cell getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            if {![$iterm isInputSignal]} {
                 continue
             }
             eco_connect $cell [[$iterm getMTerm] getName] $tie_net
-        }
-        if {$kind eq "SDFHx1"} {
-            set best {}
-            foreach sink $clock_sinks {
-                set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance [lindex $sink 2]]
-                }
-            }
-            eco_connect $cell CLK [lindex $best 1]
         }
         $cell setDoNotTouch 1
         lappend ::eco_spares $cell

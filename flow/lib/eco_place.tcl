@@ -149,6 +149,7 @@ proc eco_setup {filler_master} {
     set ::eco_row_height [[$row getSite] getHeight]
     set ::eco_filler_master [[ord::get_db] findMaster $filler_master]
     set ::eco_filler_count 0
+    set ::eco_prefix eco
     set ::eco_added {}
     set ::eco_removed_fillers {}
     eco_filler_runs
@@ -194,4 +195,32 @@ proc eco_connect {inst pin net} {
     }
     $iterm connect $net
     lappend ::eco_changed_nets $net
+}
+
+# A net for a load at (x, y): the net itself if its driver is within reach (um), else a buffer's output, the
+# buffer placed beside the driver so that the long wire has a strong driver. One buffer serves every far
+# load of a net.
+proc eco_reach {net x y reach buffer_master} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "[$net getName] has no driver"
+    }
+    lassign [eco_center $driver] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+        return $net
+    }
+    if {![info exists ::eco_far_copies($net)]} {
+        set name "${::eco_prefix}_buffer_[string map {\\ "" / _ \[ _ \] _ \$ _} [$net getName]]"
+        set buffer [eco_place_cell $name $buffer_master $dx $dy]
+        eco_connect $buffer A $net
+        set copy [eco_net "${name}_out"]
+        eco_connect $buffer Y $copy
+        set ::eco_far_copies($net) $copy
+    }
+    return $::eco_far_copies($net)
 }

@@ -52,7 +52,8 @@ save_stage final
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set record [open $build_dir/reports/eco_change.cells.txt w]
 puts $record "# cell master x_um y_um farthest_um (change cells first, then spare cells; farthest: the distance to\
-    the farthest cell of release 1.1 on the cell's signal nets)"
+    the farthest cell of release 1.1 that the cell joins, scan and clock pins left out)"
+set scan_and_clock {CLK SE SI}
 set index 0
 foreach inst $::eco_added {
     lassign [eco_center $inst] x y
@@ -60,12 +61,12 @@ foreach inst $::eco_added {
     if {$index < $change_cells} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match CLK [[$iterm getMTerm] getName]]} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $scan_and_clock} {
                 continue
             }
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
-                if {[lsearch -exact $::eco_added $other_inst] < 0} {
+                if {[lsearch -exact $::eco_added $other_inst] < 0 && [[$other getMTerm] getName] ni $scan_and_clock} {
                     lassign [eco_center $other_inst] ox oy
                     set farthest [expr {max($farthest, abs($ox - $x) + abs($oy - $y))}]
                 }
