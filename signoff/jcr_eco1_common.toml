@@ -5,8 +5,8 @@
 [frozen]
 start = "build/jcr/final.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["rows_good_*", "u_mac*/rows_good_9*"]
-reason = "the change's seven registers join the clock leaves of the registers that they pair with; the spare flops' clocks are tied low and stay off the tree"
+except = ["rows_good_*", "u_mac*/rows_good_9*", "spare_*_SDFHx1"]
+reason = "the change's seven registers join the clock leaves of the registers that they pair with; the spare flops are new flops too, with their clocks tied low, so the tree itself is unchanged for them"
 
 # Every cell of release 1.1 stays where it is; the patch and the spare cells are about 1% of the placed cells
 [[goal]]
@@ -17,10 +17,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change's 26 cells and the spare plan's 57 clusters of 12
+# The change's 33 cells and the spare plan's 57 clusters of 12
 [[goal]]
 figure = "cells_added"
-max = 710
+max = 717
 
 # Committed hand-off views, each equal to the one that make views has just built from the ECO'd layout
 [[rebuilt]]

@@ -10,6 +10,7 @@ set gate_flavour R
 # A flop's output drives about 50 um of wire within the slew limit at SS; farther loads get a buffer.
 set reach 50.0
 set buffer_master BUFx4_ASAP7_75t_R
+set scan_hold_master BUFx2_ASAP7_75t_R
 set ::eco_prefix eco1
 
 # Copies of a net through buffers and inverters: {net inverted} pairs, the net itself first
@@ -88,7 +89,16 @@ proc eco_scan_after {flop partner} {
     set successor [eco_inst [lindex $next 2]]
     eco_connect $flop SI [eco_pin_net $successor SI]
     eco_connect $flop SE [eco_pin_net $partner SE]
-    eco_connect $successor SI [eco_output_net $flop QN]
+
+    # A buffer beside the successor holds the shift path, which otherwise had 8 ps of hold at FF in the
+    # first trial, because the successor may sit on another leaf or domain of the chain's clock family.
+    lassign [eco_center $successor] x y
+    set hold [eco_place_cell "[string map {\\ "" / _ \[ _ \] _ \$ _} [$flop getName]]_scan_hold" \
+        $::scan_hold_master $x $y]
+    eco_connect $hold A [eco_output_net $flop QN]
+    set shift [eco_net "[$hold getName]_out"]
+    eco_connect $hold Y $shift
+    eco_connect $successor SI $shift
     set ::eco_chains [linsert $::eco_chains [expr {$position + 1}] \
         [list $chain {} [string map {\\ ""} [$flop getName]] [lindex $next 3]]]
 }
