@@ -21,7 +21,7 @@ endif
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco eco-source final gds views own-checks pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -88,16 +88,21 @@ endif
 # Patched copy of the RTL, testbench and models, with the design description that points to it
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-$(SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) design.json eco/design_json.py \
+$(SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/test_model.py design.json eco/design_json.py \
     eco/bench_tests.txt
 	rm -rf $(SOURCE)
-	mkdir -p $(SOURCE)
+	mkdir -p $(SOURCE)/tests
 	cp -r rtl tb model $(SOURCE)/
+	cp -r tests/test_model.py tests/cases $(SOURCE)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(SOURCE) < $$patch || exit 1; done
 	python3 eco/design_json.py $(SOURCE) eco/bench_tests.txt > $@.tmp
 	mv $@.tmp $@
 
 eco-source: $(SOURCE)/design.json
+
+# The patched Python model's tests, in the copy
+eco-model: $(SOURCE)/design.json
+	cd $(SOURCE) && python3 -m pytest -q tests/test_model.py
 
 # Hand-off views: abstract LEF and netlist and SPEF for each corner, and for each speed grade a timing model for
 # each corner and an SDC for each mode and corner. Each corner's model is written in a session of its own, because
@@ -286,7 +291,7 @@ $(VIEWS)/pins.csv: $(BUILD)/final.odb flow/pin_table.py
 # Router DRC, unrouted nets and slack at both corners of the final design
 route-check: $(BUILD)/final.gds tests/route_nets.tcl tests/check_route.py
 	$(PNR_RUN) tests/route_nets.tcl > $(LOGS)/route_nets.log 2>&1
-	python3 tests/check_route.py $(BUILD)
+	python3 tests/check_route.py $(BUILD) $(if $(JCR_ECO),--route-log logs/eco_change.log --corners reports/final.corners.txt)
 
 # Equivalence of the final netlist with the RTL
 equiv: $(BUILD)/final.odb

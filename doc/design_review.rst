@@ -100,3 +100,34 @@ SG5  Per-grade constraints on one layout diverge at the      medium   One constr
                                                                       scan ports), and the crossing and reset bounds are 709.2 ps
                                                                       in both grades
 ==== ======================================================= ======== ============================================================= ===========================
+
+ECO 1 review
+------------
+
+The plan for ECO 1, the functional change of release 1.1's routed layout
+that makes release 1.2, was reviewed before any change.
+
+==== ======================================================= ======== ============================================================= ===========================
+id   failing case                                            severity fix                                                           covered by
+==== ======================================================= ======== ============================================================= ===========================
+E1   A metal-only ECO needs a new base, so the change is not high     ECO 1 is made on release 1.1's routed database and keeps      frozen check of jcr_eco1
+     metal-only against the released layout. Release 1.1              every placed cell, with its own cells in filler gaps. The     and jcr_1600_eco1
+     has no spare cells, and adding about 600 after global            same ECO seeds spare cells by rule for the next change,
+     placement reruns placement, clock tree and routing, so           which can then be metal-only. The frozen check keeps
+     every cell moves and make no longer rebuilds the                 placement, ports, pins, pin order and outline
+     frozen database
+E2   A dropped group still left a valid capture record with  high     The record's valid bit is cleared with the group's            test=parity (run parity_round: a round on one
+     y = 0. A round on lane 0 would take it with the whole            corr_valid when y is taken at edge 11, so both passes skip    lane while another lane
+     tone amplitude as error and write a wrong row with               the record                                                    reads its bad row, no row
+     fresh parity into both banks                                                                                                   written from the dropped
+                                                                                                                                    group)
+E3   A row bad in one bank only is no longer caught by a     medium   A lane parity error sets CAL_BLOCKED, which a LOAD while      test=parity (run parity_bank: row loaded with
+     round. Its groups are dropped, both passes skip their            stopped clears                                                INJECT while running,
+     records, and the banks stay different                                                                                          shadow bank only, swapped
+                                                                                                                                    in, read in traffic, then
+                                                                                                                                    CAL refused)
+E4   The base and the ECO configurations cannot both prove   medium   The [[rebuilt]] entries move into the ECO configurations,     whole sign-off of jcr,
+     the committed hand-off views current                             whose views are committed. The base configurations judge      jcr_1600, jcr_eco1 and
+                                                                      release 1.1's rebuilt layout without them                     jcr_1600_eco1 at release
+                                                                                                                                    1.2
+==== ======================================================= ======== ============================================================= ===========================

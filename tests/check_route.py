@@ -82,7 +82,7 @@ def corner_slack(path):
     return slack
 
 
-def check(build, pending):
+def check(build, pending, route_log="logs/eco.log", corners="reports/eco.corners.txt"):
     results = []
 
     def verdict(name, ok, text, key):
@@ -95,9 +95,9 @@ def check(build, pending):
 
     steps = [
         ("drc", lambda: drc_report(build / "reports/final.drc.rpt"), DRC_KEY),
-        ("drc-log", lambda: detail_route_log(build / "logs/eco.log"), DRC_KEY),
+        ("drc-log", lambda: detail_route_log(build / route_log), DRC_KEY),
         ("nets", lambda: net_report(build / "reports/final.nets.txt"), NETS_KEY),
-        ("slack", lambda: corner_slack(build / "reports/eco.corners.txt"), SLACK_KEY),
+        ("slack", lambda: corner_slack(build / corners), SLACK_KEY),
     ]
     for name, read_figure, key in steps:
         try:
@@ -156,6 +156,9 @@ def main():
     parser.add_argument("build", nargs="?", type=Path, help="build folder, such as build/jcr")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--self-test", action="store_true", help="run the checker on its cases")
+    parser.add_argument("--route-log", default="logs/eco.log", help="log of the last routing, in the build folder")
+    parser.add_argument("--corners", default="reports/eco.corners.txt",
+                        help="slack at both corners after the last routing, in the build folder")
     args = parser.parse_args()
     if args.self_test:
         return 0 if self_test() else 1
@@ -166,7 +169,7 @@ def main():
     except Unreadable as error:
         print(f"FAIL pending: {error}")
         return 1
-    return 0 if check(args.build, pending) else 1
+    return 0 if check(args.build, pending, args.route_log, args.corners) else 1
 
 
 if __name__ == "__main__":

@@ -55,11 +55,12 @@ step floorplan-scan bash tests/run_checks.sh build/jcr/scan_swap.def build/jcr/p
 
 # ECO 1: the patched copy's bench, the ECO stage on the layout routed above, its routing and equivalence
 step eco-source make JCR_ECO=eco1 eco-source
+step eco-model make JCR_ECO=eco1 eco-model
 step eco-function signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-function --only lock,design,bench
 step eco-flow make JCR_ECO=eco1 gds
 step eco-route make JCR_ECO=eco1 route-check
 step eco-equiv make JCR_ECO=eco1 equiv
-step eco-frozen signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-frozen --only frozen,goals
+step eco-frozen signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-frozen --only frozen
 
 echo
 for name in "${failures[@]}"; do

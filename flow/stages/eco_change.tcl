@@ -45,6 +45,8 @@ detailed_route -output_drc $build_dir/reports/eco_change.drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 global_connect
+check_placement -verbose
+drt::check_drc -output_file $build_dir/reports/final.drc.rpt
 save_stage final
 
 # Record of the change: each cell with its place, the fillers it replaced, the nets routed again, and the
