@@ -21,7 +21,7 @@ endif
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks signoff-pair pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -204,8 +204,7 @@ views-check-bad: $(foreach grade,$(VIEW_GRADES),$(VIEWS)/jcr_$(grade)_func_SS.sd
 ECOS := eco1
 
 signoff: flow views
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(SIGNOFF) run signoff/$(DESIGN)_1600.toml --out build/signoff/$(DESIGN)_1600
+	$(MAKE) signoff-pair PAIR="$(DESIGN) $(DESIGN)_1600"
 	$(MAKE) own-checks
 	bash tests/run_divider_phase.sh
 	bash tests/run_copy_checks_bad.sh
@@ -213,10 +212,23 @@ signoff: flow views
 	$(MAKE) views-check-bad
 	for eco in $(ECOS); do \
 	    $(MAKE) JCR_ECO=$$eco flow views || exit 1; \
-	    $(SIGNOFF) run signoff/$(DESIGN)_$$eco.toml --out build/signoff/$(DESIGN)_$$eco || exit 1; \
-	    $(SIGNOFF) run signoff/$(DESIGN)_1600_$$eco.toml --out build/signoff/$(DESIGN)_1600_$$eco || exit 1; \
+	    $(MAKE) signoff-pair PAIR="$(DESIGN)_$$eco $(DESIGN)_1600_$$eco" || exit 1; \
 	    $(MAKE) JCR_ECO=$$eco own-checks || exit 1; \
 	done
+
+# Both grades of one layout side by side, each in its own output folder (about 10 GB each), with
+# SIGNOFF_ARGS such as --record
+PAIR ?=
+signoff-pair:
+	mkdir -p build/signoff
+	status=0; pids=; \
+	for name in $(PAIR); do \
+	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_ARGS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(PAIR); do tail -n 3 build/signoff/$$name.log; done; \
+	exit $$status
 
 # The project's own checks of a routed layout: clock figures, SLVT share, floorplan, pins and scan chains with
 # the scan shift simulation, the router's result, and the hand-off views. An ECO's layout keeps the base's
@@ -227,7 +239,8 @@ own-checks: $(BUILD)/final.gds
 ifeq ($(JCR_ECO),)
 	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
 else
-	bash tests/run_checks.sh $(BASE_BUILD)/scan_swap.def $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh $(BASE_BUILD)/scan_swap.def $(BUILD)/final.def \
+	    $(BUILD)/final_cells.v $(BUILD)/scan_chains.txt
 endif
 	$(MAKE) route-check
 	$(MAKE) views-check

@@ -17,10 +17,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change's 33 cells and the spare plan's 57 clusters of 12
+# The change's 39 cells and the spare plan's 57 clusters of 12
 [[goal]]
 figure = "cells_added"
-max = 717
+max = 723
 
 # Committed hand-off views, each equal to the one that make views has just built from the ECO'd layout
 [[rebuilt]]

@@ -2,6 +2,7 @@
 """Floorplan and scan targets of the placed design."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -449,7 +450,7 @@ def core_bounds(design, masters):
 
 
 # Scan chains, traced through the stitched design's nets
-def check_scan(report, design, masters):
+def check_scan(report, design, masters, unchained=()):
     pin_nets = {}
     net_loads = defaultdict(list)
     net_driver = {}
@@ -585,7 +586,8 @@ def check_scan(report, design, masters):
                 problems.append(f"QN of {plain(flop)} is not connected")
                 break
         lengths.append(length)
-    missing = [plain(name) for name in flops if name not in on_chain]
+    missing = [plain(name) for name in flops if name not in on_chain
+               and not any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in unchained)]
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {', '.join(missing[:3])}")
     if plain_flops:
@@ -593,8 +595,10 @@ def check_scan(report, design, masters):
     core_lengths = lengths[:CHAINS - 1]
     if core_lengths and max(core_lengths) - min(core_lengths) > 1:
         problems.append(f"clk_core chains are unbalanced: {min(core_lengths)} to {max(core_lengths)} flops")
+    spare = sum(1 for name in flops if name not in on_chain) - len(missing)
     report.result("scan chains", not problems and len(flops) > 0,
                   f"{len(flops)} scan flops, chain lengths {' '.join(str(length) for length in lengths)}"
+                  + (f", {spare} spare flops off the chains" if spare else "")
                   + (": " + "; ".join(problems[:10]) if problems else ""))
 
 
@@ -606,6 +610,8 @@ def main():
     parser.add_argument("--settings", required=True, action="append",
                         help="the flow's settings, later files overriding earlier ones")
     parser.add_argument("--scan", action="store_true", help="trace the scan chains in the placed DEF")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="scan flops allowed off the chains, by name pattern (spare cells)")
     args = parser.parse_args()
     for path in [args.floorplan, args.placed] + args.lef + args.settings:
         if not os.path.isfile(path):
@@ -623,7 +629,7 @@ def main():
     report = Report()
     check_floorplan(report, design, floorplan, masters, settings)
     if args.scan:
-        check_scan(report, design, masters)
+        check_scan(report, design, masters, args.unchained)
     if report.failures:
         print(f"floorplan check: {report.failures} failed")
         sys.exit(1)

@@ -59,7 +59,11 @@ expect_failure() {
     grep -E '^(FAIL|FATAL)|mismatches' "$scratch/$name.log"
 }
 
+# Spare flops that a layout leaves off the chains, by name pattern (SCAN_UNCHAINED)
 check=(python3 tests/check_floorplan.py --floorplan "$floorplan_def" "${lef_args[@]}" --scan)
+if [ -n "${SCAN_UNCHAINED:-}" ]; then
+    check+=(--unchained "$SCAN_UNCHAINED")
+fi
 
 expect_pass floorplan "${check[@]}" --placed "$placed_def" --settings flow/jcr/setup.tcl
 

@@ -74,33 +74,53 @@ proc eco_register {name partner x y} {
     return $flop
 }
 
-# Scan: the new flop takes the partner's place in front of the partner's successor
+# Scan: the new flop goes in front of the successor of the nearest flop on a clk_core chain that has no new
+# flop yet, so that the seven chains stay within one flop of each other. Its scan enable is that of the
+# register that it pairs with, which sits beside it.
 proc eco_scan_after {flop partner} {
-    set partner_name [string map {\\ ""} [$partner getName]]
-    set position [lsearch -exact -index 2 $::eco_chains $partner_name]
-    if {$position < 0} {
-        error "$partner_name is on no scan chain"
+    lassign [eco_center $flop] x y
+    set best {}
+    set best_distance {}
+    for {set position 0} {$position < [llength $::eco_chains] - 1} {incr position} {
+        lassign [lindex $::eco_chains $position] chain index name clock
+        if {$clock ne "clk_core" || $chain in $::eco_extended_chains
+            || [lindex $::eco_chains [expr {$position + 1}] 0] != $chain} {
+            continue
+        }
+        lassign [eco_center [eco_inst [escaped $name]]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
     }
-    lassign [lindex $::eco_chains $position] chain index
+    if {$best eq ""} {
+        error "no clk_core chain left for [$flop getName]"
+    }
+    set position $best
+    set chain [lindex $::eco_chains $position 0]
+    lappend ::eco_extended_chains $chain
     set next [lindex $::eco_chains [expr {$position + 1}]]
-    if {[lindex $next 0] != $chain} {
-        error "$partner_name ends chain $chain"
-    }
-    set successor [eco_inst [lindex $next 2]]
-    eco_connect $flop SI [eco_pin_net $successor SI]
+    set successor [eco_inst [escaped [lindex $next 2]]]
+    eco_connect $flop SI [eco_reach [eco_pin_net $successor SI] $x $y $::reach $::buffer_master]
     eco_connect $flop SE [eco_pin_net $partner SE]
 
     # A buffer beside the successor holds the shift path, which otherwise had 8 ps of hold at FF in the
     # first trial, because the successor may sit on another leaf or domain of the chain's clock family.
-    lassign [eco_center $successor] x y
+    lassign [eco_center $successor] sx sy
     set hold [eco_place_cell "[string map {\\ "" / _ \[ _ \] _ \$ _} [$flop getName]]_scan_hold" \
-        $::scan_hold_master $x $y]
-    eco_connect $hold A [eco_output_net $flop QN]
+        $::scan_hold_master $sx $sy]
+    eco_connect $hold A [eco_reach [eco_output_net $flop QN] $sx $sy $::reach $::buffer_master]
     set shift [eco_net "[$hold getName]_out"]
     eco_connect $hold Y $shift
     eco_connect $successor SI $shift
     set ::eco_chains [linsert $::eco_chains [expr {$position + 1}] \
         [list $chain {} [string map {\\ ""} [$flop getName]] [lindex $next 3]]]
+}
+
+# The database's name of a netlist name from the chain list: the hierarchy separator and brackets escaped
+proc escaped {name} {
+    string map {/ \\/ [ \\[ ] \\]} $name
 }
 
 # The net on an output pin, made if the pin has none
@@ -189,6 +209,7 @@ proc net_driver {net} {
 
 # Scan chains of the base, as {chain position instance clock}
 set ::eco_chains {}
+set ::eco_extended_chains {}
 set chain_file [open $base_build_dir/scan_chains.txt]
 while {[gets $chain_file line] >= 0} {
     if {[string match #* $line]} {

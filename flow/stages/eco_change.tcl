@@ -48,6 +48,7 @@ global_connect
 check_placement -verbose
 drt::check_drc -output_file $build_dir/reports/final.drc.rpt
 save_stage final
+write_verilog -remove_cells $filler_cells $build_dir/final_cells.v
 
 # Record of the change: each cell with its place, the fillers it replaced, the nets routed again, and the
 # scan chains with the new flops
