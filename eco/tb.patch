@@ -287,7 +287,32 @@
              model.sync_kernel();
          end
      endtask
-@@ -1894,23 +1913,23 @@
+@@ -1386,6 +1405,24 @@
+             check_reset_values();
+         end
+ 
++        // Estimator state through a core reset
++        load_uniform(kernel_file[8'h30]);
++        setup_common(11'h130, 11'h250, 11'h070, 11'h3B0);
++        write_reg(ADDR_TONE_FREQ, 32'd1638);
++        write_reg(ADDR_TONE_PHASE, 32'h0);
++        write_reg(ADDR_EST_SHIFT, 32'd9);
++        tone_traffic(1638.0 / 65536.0, 400.0, 2);
++        start_run(1);
++        align_tone();
++        tone_offset_rate = 2.0 / 38.0;
++        run_groups(300);
++        read_reg(ADDR_EST_TIMING, data);
++        if (data[15:0] === 16'h0)
++            finding("bench coverage", "EST_TIMING was still 0 before the core reset");
++        pulse_core_reset();
++        wait_core_ready();
++        check_reset_values();
++
+         // Length of a normal core register write
+         write_reg(ADDR_NOM_DELAY0 + 8, 32'h123);
+         duration = apb_done_edge - apb_start_edge;
+@@ -1894,23 +1931,23 @@
          // Valid groups on the bad rows
          tone_traffic(0.047, 330.0, 4);
          run_groups(100);
@@ -317,7 +342,7 @@
          stop_run();
  
          // Engine reads a bad shadow row during a round
-@@ -1948,6 +1967,293 @@
+@@ -1948,6 +1985,293 @@
          cal_round(1);
          expect_reg(ADDR_STATUS, 32'h0, "round after the reload", 32'h0000_0007);
          stop_run();
@@ -611,7 +636,7 @@
      endtask
  
      // Register access rules
-@@ -2138,6 +2444,18 @@
+@@ -2138,6 +2462,18 @@
              "cal":         run_cal();
              "cal_reset":   run_cal_reset();
              "parity":      run_parity();
