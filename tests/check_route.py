@@ -68,9 +68,9 @@ def net_report(path):
 
 
 def corner_slack(path):
-    """Setup and hold WNS of each corner, in ps."""
+    """Setup and hold WNS of each corner, in ps, from a stage's corner report ("STAGE CORNER: WNS ...")."""
     number = r"(-?\d+(?:\.\d+)?)"
-    pattern = re.compile(rf"^eco (\w+): WNS {number} ps, TNS {number} ps, hold WNS {number} ps, hold TNS {number} ps$")
+    pattern = re.compile(rf"^\w+ (\w+): WNS {number} ps, TNS {number} ps, hold WNS {number} ps, hold TNS {number} ps$")
     slack = {}
     for line in read(path).splitlines():
         match = pattern.match(line)
