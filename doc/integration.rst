@@ -7,22 +7,29 @@ beside the views: how each view was made and what it serves, the outline
 and supplies, the pin order, clocks, resets, port budgets, the through-bus,
 the timing exceptions, and what was not checked. The block comes in two
 speed grades of one layout, 1.41 GHz and 1.6 GHz, with one GDS for both.
-Figures come from the sign-off run r14 of the layout that release 1.1
-hands over.
+Release 1.2 hands over release 1.1's layout (commit 1bf1910, run r14) as
+changed by ECO 1. Figures of run r14 are release 1.1's, and release 1.2's
+stand beside them where the tables give both.
 
 Views
 -----
 
-``make views`` writes every view from the one routed database
-(``build/jcr/final.odb``) into ``build/jcr/views``. The abstract and the
-timing models are also committed in ``handoff/``, and every sign-off run
-proves them equal to the ones just built. The GDS, netlist, SPEF and SDCs
-are not committed.
+``make JCR_ECO=eco1 views`` writes every view of release 1.2 from the one
+routed database of the ECO'd layout (``build/jcr_eco1/final.odb``) into
+``build/jcr_eco1/views``. Without JCR_ECO, ``make views`` writes release
+1.1's from ``build/jcr/final.odb`` into ``build/jcr/views``. The abstract,
+the timing models of both grades and the pin table committed in
+``handoff/`` are release 1.2's. Every sign-off run of the ECO
+configurations (jcr_eco1 at 1.41 GHz, jcr_1600_eco1 at 1.6 GHz) proves them
+equal to the ones just built. The base configurations (jcr, jcr_1600) still
+judge release 1.1's rebuilt layout but no longer compare the committed
+views, because one set of views cannot match both layouts. The GDS,
+netlist, SPEF and SDCs are not committed.
 
 =================================== ============================ ===========================================
 file                                view                         serves
 =================================== ============================ ===========================================
-``build/jcr/final.gds``             layout, cells merged in      the chip's GDS merge
+``build/jcr_eco1/final.gds``        layout, cells merged in      the chip's GDS merge
 ``handoff/jcr.lef``                 abstract: outline, pins,     placement and routing of the chip
                                     obstructions up to M7,
                                     supply pins on M9
@@ -48,9 +55,10 @@ since the chip applies its own. ``make views-check`` times the routed
 netlist with its SPEF and compares the model's port arcs with it, group by
 group, at SS and FF in each grade. A difference beyond 2% and 3 ps is
 listed, and fails the check where the model is the optimistic side. None is
-listed on the layout of release 1.1. The models of the two grades carry the
-same arcs, because no arc depends on the clock period, and are written and
-checked each under its own grade's constraints.
+listed on the layout of release 1.1, and XX on that of release 1.2. The
+models of the two grades carry the same arcs, because no arc depends on the
+clock period, and are written and checked each under its own grade's
+constraints.
 
 The hand-off SDCs read exactly as the sign-off's constraints do, with
 every delay a number. The port budgets count from the clock arrival at the
@@ -68,6 +76,36 @@ sign-off's own. The router's timer was tried first and read 230 port
 budgets and the model's bus pins differently from the sign-off, so it
 stands in only for these steps (``tools/README.rst``).
 
+Release 1.2
+-----------
+
+At the ports ECO 1 changes only ``corr_valid`` and ``corr_data``, and only
+for a group whose kernel row failed its parity check in any lane. Such a
+group leaves in its own cycle with ``corr_valid`` low and ``corr_data`` 0 in
+all four lanes (interface specification, Samples and corrected samples).
+Every other group leaves as in release 1.1, bit for bit and cycle for
+cycle. Inside, a lane's parity error now also sets STATUS.CAL_BLOCKED,
+which software clears by reloading the kernel while stopped.
+
+No port, pin, register or address is added, and the outline, the pin order,
+the port budgets and the exceptions are release 1.1's. The sign-off holds
+the ECO'd layout to release 1.1's rebuilt one in placement, ports, pins,
+pin order and outline, so ``handoff/pins.csv`` is unchanged and still
+equals release 1.0's. The timing models are written again from the ECO'd
+layout under the same constraints.
+
+ECO 1 puts one of its seven flops on each clk_core chain (0 to 6), beside
+the nearest flop of that chain, so the chains grow by one flop each (1,231
+or 1,232 flops) and scan patterns must be generated from release 1.2's
+routed netlist and scan chain list.
+
+Release 1.2 also carries 684 spare cells in 57 clusters over the core,
+denser over the lanes' valid and output registers, the capture stage, the
+register file and the estimator (specification, Spare cells). Their inputs,
+the spare flops' clocks included, are tied low, and the spare flops stay off
+the clock trees and the scan chains. A later functional change can use them in the metal and
+via layers alone, so that release 1.2's base layers, outline and pins stay.
+
 Outline and supplies
 --------------------
 
@@ -82,13 +120,14 @@ gave the block 1.93% of it and the chip the remaining 1.07%, and both
 grades keep that split. The M8 straps now repeat every 5.4 um, under the
 unchanged M9 pins.
 
-============================== =============== ===============
-figure (run r14)               1.41 GHz        1.6 GHz
-============================== =============== ===============
-power on the workload          140.6 mW        159.3 mW
-block's own drop, worse rail   1.33%           1.51% (10.5 mV)
-block's share                  1.93%           1.93%
-============================== =============== ===============
+============================== =============== =============== =============== ===============
+figure                         1.41 GHz, r14   1.6 GHz, r14    1.41 GHz,       1.6 GHz,
+                                                               release 1.2     release 1.2
+============================== =============== =============== =============== ===============
+power on the workload          140.6 mW        159.3 mW        140.7 mW        159.3 mW
+block's own drop, worse rail   1.33%           1.51% (10.5 mV) 1.33%           1.51% (10.5 mV)
+block's share                  1.93%           1.93%           1.93%           1.93%
+============================== =============== =============== =============== ===============
 
 At either grade the chip must deliver the supply to the block's M9 pins
 within 1.07% of it.
@@ -146,19 +185,21 @@ other. clk_core runs at 709.2 ps in the 1.41 GHz grade and 625.0 ps in the
 itself, so no divided clock crosses the boundary. In scan shift both clocks
 run at 5 ns in either grade.
 
-========== =============================== ===============================
-clock      insertion at SS                 insertion at FF
-========== =============================== ===============================
-clk_core   289 ps                          168 ps
-pclk       78 ps                           48 ps
-========== =============================== ===============================
+========== =============== =============== =============== ===============
+clock      at SS, r14      at FF, r14      at SS,          at FF,
+                                           release 1.2     release 1.2
+========== =============== =============== =============== ===============
+clk_core   289 ps          168 ps          289 ps          168 ps
+pclk       78 ps           48 ps           78 ps           48 ps
+========== =============== =============== =============== ===============
 
 These are the sign-off's mean arrivals at the registers in the functional
-mode, the same in both grades (run r14). The port registers sit within
-11.0 ps of that mean, against 35.5 ps allowed at 1.41 GHz and 31.25 ps at
-1.6 GHz, and the skew at crossing registers is 20.9 ps. The hand-off SDCs'
-headers give the late and early arrival of the register that each corner's
-budgets count from.
+mode, the same in both grades. The port registers sit within 11.0 ps of
+that mean in run r14 and 11.0 ps in release 1.2 (run r15), against 35.5 ps allowed at
+1.41 GHz and 31.25 ps at 1.6 GHz. The skew at crossing registers is 20.9 ps
+in run r14 and 22.5 ps in release 1.2. The hand-off SDCs' headers give the
+late and early arrival of the register that each corner's budgets count
+from.
 
 Resets
 ------
@@ -244,7 +285,11 @@ Not checked, and estimates
 - The DRC deck samples 87 of the die's 435 windows.
 - The IR drop above is the block's own, fed at its M9 pins.
 - Equivalence of the routed netlist with the RTL is proved in the
-  functional mode only (scan_en and test_mode at 0).
+  functional mode only (scan_en and test_mode at 0). For release 1.2 the
+  sign-off compares the netlist with the patched RTL, synthesized again.
+- The spare cells are not tested by scan, because their inputs are tied and
+  their flops are off the chains. A defect in one shows only when a change
+  uses it.
 - In scan shift, the sign-off's timer passed no clock through clk_core's
   root gate while test_mode was held at 1, so the shift constraints leave
   test_mode free and time both of its values.

@@ -45,6 +45,16 @@ is high when the seven groups g-4 to g+2 were all valid and the corrector
 was running (specification, Group validity). ``corr_data`` is 0 when ``corr_valid`` is
 0. The throughput is four samples on every cycle without stalls.
 
+Release 1.2 (ECO 1) drops a group whose kernel row failed its parity check
+in any lane. The group leaves in its own cycle with ``corr_valid`` low and
+``corr_data`` 0 in all four lanes, and the groups around it keep their
+timing, so the latency stays 10 cycles. A receiver sees an invalid group in
+its place in the stream, like those of a gap in ``adc_valid``, but with no
+refill after it: the next group is valid again if its own rows pass. While a lane's position stays on
+a bad row, every group is dropped until the row is reloaded. In release 1.1
+the group leaves valid, computed from the row as read, and the error shows
+only in STATUS.LANE_PARITY_ERROR, which release 1.2 still sets.
+
 Through-bus
 -----------
 
@@ -121,7 +131,10 @@ STATUS. Writing 1 to ENGINE_PARITY_ERROR or to a LANE_PARITY_ERROR bit
 clears it; a flag that is set in the same cycle as it is cleared stays set.
 ERROR_LANE and ERROR_ROW give the lane and row of the last engine parity
 error. BUSY is high while a command runs. CAL_BLOCKED is set by an engine
-parity error and cleared by a LOAD while stopped.
+parity error and cleared by a LOAD while stopped. In release 1.2 (ECO 1) a
+lane parity error sets it too, one clk_core cycle after the lane's
+LANE_PARITY_ERROR bit, so a row that fails its check in traffic blocks
+calibration until software has reloaded the kernel while stopped.
 
 CTRL. RUN starts (1) and stops (0) the corrector. The change takes effect on
 the next clk_core edge that is a clk_quarter rising edge, at most 4 clk_core
@@ -181,4 +194,8 @@ swap during a LOAD                       cannot happen: SWAP is refused while BU
 ADC traffic during LOAD, SWAP, CAL       no gap, no stall; each corrected group uses one bank
 core reset during a round                the round is abandoned, bank A is active, the
                                          corrector is stopped; software reloads both banks
+lane parity error during a round         the round goes on. In release 1.2 its passes skip the
+                                         dropped groups' records, and CAL_BLOCKED is set, so
+                                         the next CAL fails until a LOAD while stopped. In
+                                         release 1.1 CAL_BLOCKED is not set
 ======================================== ========================================================

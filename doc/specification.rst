@@ -17,6 +17,15 @@ function, the clocking, the resets, the floorplan and the budgets that the
 implementation is held to. The review of the plan and the cases that cover
 it are in the design review record.
 
+Release 1.2 is ECO 1, a functional change made on release 1.1's routed
+layout (commit 1bf1910, run r14), not a new layout. A group whose kernel
+row fails its parity check in any lane now leaves invalid, and a lane's
+parity error blocks calibration until the kernel is reloaded. Release 1.1's
+RTL, constraints and flow stay as they are. The change is a patch that make
+applies to a copy of the RTL (``make JCR_ECO=eco1`` builds in a folder of its
+own) and a script on the routed database. Where ECO 1 changes the function,
+this document gives release 1.1's behaviour first and then the change.
+
 Numbers and names
 -----------------
 
@@ -86,7 +95,8 @@ The latency from a group on ``adc_data`` to its corrected samples on
 ``corr_data`` is therefore 10 clk_core cycles, constant, against the limit of
 12. The two spare cycles are kept for register stages that placement may
 call for on the sample or coefficient distribution. Any such stage is added
-to both paths of the pipeline, and the latency is measured again.
+to both paths of the pipeline, and the latency is measured again. ECO 1
+keeps the latency at 10 cycles (see Group validity).
 
 Group validity
 ~~~~~~~~~~~~~~
@@ -99,6 +109,31 @@ high with the corrected group exactly then, and ``corr_data`` is 0 whenever
 ``corr_valid`` is 0. After a gap in ``adc_valid``, the first valid corrected group is the fifth
 valid group (g_first + 4), once its seven-group window has refilled. The
 delay line shifts on every cycle whatever the validity.
+
+In release 1.1 the kernel rows have no part in a group's validity. ECO 1
+adds one condition: a group for which any lane's coefficient register held a
+row that failed parity leaves with ``corr_valid`` low and ``corr_data`` 0 in
+all four lanes, at edge 10 like any other group. Every other group leaves
+bit for bit as in release 1.1, and the latency stays 10 cycles at four
+samples a cycle. A dropped group is not a gap in the input, so the window
+does not refill after it, and the next group is valid if its own rows pass.
+
+A flag ``rows_good``, high when no lane's parity flag is set, follows the
+group from the check to the output registers:
+
+==== ============================ =============================================
+edge register                     place and use
+==== ============================ =============================================
+5    parity flag of each lane     coefficient register (release 1.1)
+6    rows_good_6                  beside the calibration engine
+7    rows_good_7                  on the way north
+8    rows_good_8                  at the centre of the four output registers
+9    rows_good_9 in each lane     beside the lane's output register
+10   out_valid, out_data          cleared unless stage_valid[4] and rows_good_9
+==== ============================ =============================================
+
+The rows_good flags have no reset. The parity flags are reset, and they
+flush the four stages well within the core reset's eight cycles.
 
 Sample window
 ~~~~~~~~~~~~~
@@ -182,9 +217,12 @@ common to all four lanes and flips only by a swap. After reset bank A is
 active.
 
 The coefficient register at edge 4 takes the row of the active bank. Its
-parity is checked, and a mismatch on a valid group sets the lane's sticky
-parity-error flag (STATUS.LANE_PARITY_ERROR). The row is used as read; the
-check only reports.
+parity is checked, the result is registered at edge 5 for valid groups
+only, and a mismatch sets the lane's sticky parity-error flag
+(STATUS.LANE_PARITY_ERROR). In release 1.1 the row is used as read, and the
+check only reports. ECO 1 drops the group instead (see Group validity), and
+the error also sets STATUS.CAL_BLOCKED (see Update pass). The lane's flag
+is set as before.
 
 Multiplier lanes
 ~~~~~~~~~~~~~~~~
@@ -369,7 +407,16 @@ bits          field     contents
 ============= ========= =====================================================
 
 A core-domain staging register holds each record until the engine writes
-it, one record every second clk_quarter cycle.
+it, one record every second clk_quarter cycle. The window is taken into it
+at edge 5 and y at edge 11.
+
+The valid bit is taken at edge 5 from the window's valid, and in release
+1.1 it stays so. ECO 1 clears it at edge 11, when y is taken, if the group
+was dropped: the staging register's valid is ANDed with lane 2's
+``corr_valid`` register. The four lanes' valid registers are equal, and lane
+2's is the nearest to the capture stage. Both update passes therefore skip a
+dropped group's record, whose y of 0 would otherwise count the whole tone
+amplitude as error.
 
 Update pass
 ~~~~~~~~~~~
@@ -405,6 +452,17 @@ value, so the banks of that lane may differ. CAL is refused until a LOAD
 while stopped has rewritten both banks, which clears CAL_BLOCKED. Software
 reloads the whole kernel that way.
 
+Parity error in a lane. In release 1.1 only the engine's parity errors set
+CAL_BLOCKED. ECO 1 sets it on a lane parity error as well, from rows_good_6,
+at edge 7 of the group and one cycle after the lane's LANE_PARITY_ERROR bit.
+A LOAD while stopped clears it, and CAL is refused while it is set, as after
+an engine error. A round that is already running goes on, and its passes
+skip the dropped groups' records. The block is needed because a row that is
+bad in one bank only never reaches the engine. Its groups are dropped, so
+both passes skip their records and the round ends clean. The banks then stay
+different, and every second swap brings the bad row back and drops its
+groups again.
+
 Run control
 ~~~~~~~~~~~
 
@@ -429,9 +487,10 @@ pclk        port pclk, west edge, asynchronous         10 ns       10 ns       5
 
 The block is sold in two speed grades of one layout, 1.41 GHz (release 1.0)
 and 1.6 GHz (release 1.1). The layout is closed at 1.6 GHz and signed off
-at both. Only the clock periods differ between the grades: every port,
-reset and scan budget is the same number of picoseconds in both, and so is
-every exception.
+at both. Release 1.2 sells both grades of that layout as changed by ECO 1.
+Only the clock periods differ between the grades: every port, reset and
+scan budget is the same number of picoseconds in both, and so is every
+exception.
 
 The dividers are a two-bit counter on clk_core and two integrated clock
 gates. The counter is cleared by the synchronized core reset and counts on
@@ -554,7 +613,9 @@ at 5 ns. Every flop is a scan flop. Eight chains run from scan_in[i] to
 scan_out[i]: chains 0 to 6 carry the clk_core family and chain 7 the pclk
 flops. The chains are stitched by location after the first global
 placement. No chain ends on a synchronizer's first stage. The RTL drives
-scan_out with 0, and the layout flow rewires it.
+scan_out with 0, and the layout flow rewires it. ECO 1 puts one of its
+seven flops on each clk_core chain, beside the nearest flop of that chain,
+and the spare flops stay off the chains (see Spare cells).
 
 Memories
 --------
@@ -650,6 +711,24 @@ heights, each lane's corr_data lies above its channel, the ADC samples and
 clk_core enter under the centre column, and the APB pins lie on the west
 edge below the bus.
 
+Release 1.2 keeps this floorplan and every placed cell of release 1.1.
+ECO 1 adds 39 cells in filler gaps near the logic they join: the seven
+flops of the table in Group validity, 14 gates (an AND4 and an AO21 beside
+the calibration engine, six inverters, an OR2 on each lane's output clear
+gate, and a NAND3 and an OA21 at the capture stage's valid bit), 11 BUFx4
+and 7 BUFx2. The OR2 feeds the clear gate's stage_valid[4] input, which has
+a cycle of its own, because the core reset reaches the gate's other input
+late. A load more than 50 um from its driver is reached through a BUFx4
+beside the driver, and each new flop reaches its scan successor through a
+BUFx2 beside the successor, which holds the shift path. Each new flop joins
+the clock leaf of the register it pairs with, and goes on a clk_core chain
+of its own, so the seven chains differ by one flop at most. No cell of
+release 1.1 is moved, resized or removed, except the 3,128 fillers that
+ECO 1's cells and the spare cells replace. The sites of a replaced filler
+that a new cell leaves free get half-width fillers again. Only the 127 nets
+whose pins changed are routed again: 31 of release 1.1's nets and 96 new
+ones.
+
 Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps
 on M5 and M6 that also reach the macros' M4 pins, straps on M7, and a mesh
 on M8 and M9 that carries the block's supply pins (M9 at a 21.6 um pitch,
@@ -659,6 +738,58 @@ M8 at 5.4 um). Static IR drop must stay within 3% per rail at 1.41 GHz with
 that release 1.0 left it, with the macro powers scaled by 1.6 / 1.41 (2.84,
 1.37 and 1.71 mW). The M8 straps stood at 21.6 um in release 1.0, where the
 drop reached 2.25% at 1.6 GHz.
+
+Spare cells
+-----------
+
+Release 1.1 has no spare cells, so ECO 1 had to place new cells and change
+the base layers. ECO 1 therefore also seeds spare cells, so that the next
+functional change can be made in the metal and via layers alone. They
+stand in 57 clusters of 12 cells, 684 cells in all, about 1.1% of release
+1.1's 62,124 placed cells. With ECO 1's own 39 cells, release 1.2 places
+62,847 standard cells.
+
+Every cluster holds the same cells, all RVT:
+
+================================ ==============================================
+cells                            use
+================================ ==============================================
+TIELOx1                          ties every input of the cluster low
+INVx2, BUFx4                     inverting and buffering new wires
+NAND2x1, NOR2x1, AND2x2, OR2x2   two-input gating
+XOR2xp5, XNOR2xp5                compares and parity
+AOI22xp5, OAI22xp5               two-way selects
+SDFHx1                           one register
+================================ ==============================================
+
+Every spare cell is dont_touch, and its output is left open.
+
+The clusters stand on a grid of 40 um over the core. Every point of the core
+is within half a pitch of a grid point in x and in y, so a spare joins logic
+up to one pitch away and drives back as far, and a fix adds at most two
+pitches of wire. Buffered wire costs about 0.4 ps/um, so two pitches stay
+near 60 ps, a tenth of the 625 ps period, at a pitch of 70 um. That is the
+upper bound that reach allows. At 40 um the two pitches cost about 32 ps,
+and with the second grid below the count comes to about 1% of the placed
+cells. The 40 um grid itself is 7 by 3 clusters.
+
+A second grid, at 20 um, covers the units where a late fix is most likely:
+the lanes' valid chains (stage_valid) and output registers (out_data,
+out_valid), the capture stage, the register file (APB unit) and the
+estimator. A point of it inside a unit's bounding box gets a cluster unless
+another cluster is closer than 20 um (x and y distances added), which gives
+the other 36 clusters.
+A cluster's cells go into the filler gaps nearest its point, after ECO 1's
+cells are in, so the spares sit where the rule puts them and not at ECO 1's
+gates.
+
+The spare flop's clock is tied low with its D, SI and SE, so it is on no
+clock tree and no scan chain. On the nearest leaves of the tree the spare
+flops cost a critical path 10 ps of setup and raised the clock skew to
+44 ps in a first trial, so they are left off. A metal-only change that uses
+one connects its clock to the nearest leaf of the right domain (clk_core,
+the estimator's clk_half or the APB unit's pclk) and puts it on a chain, as
+ECO 1 did for its own flops.
 
 Budgets
 -------
@@ -716,3 +847,5 @@ phase generator, the estimator and the update pass, and writes the vectors
 in tests/cases/. The self-checking testbench is written from this
 specification and the interface specification. Its runs and what each
 covers are listed in the testbench's plan and in the design review record.
+Release 1.2 is verified with the patched copy of the RTL, the testbench and
+the model, with ECO 1's own runs named in the design review record.

@@ -39,3 +39,43 @@ jcr_1600,setup_slack_ns,0.023526
 jcr_1600,synth_cells,49681
 jcr_1600,timed_endpoints,38496
 jcr_1600,wire_length_um,595744
+jcr_1600_eco1,bench_cycles,6909
+jcr_1600_eco1,bench_latency_cycles,10
+jcr_1600_eco1,bench_workload_cycles,3066
+jcr_1600_eco1,bench_workload_end_ns,4830
+jcr_1600_eco1,bench_workload_samples,12264
+jcr_1600_eco1,bench_workload_start_ns,2638
+jcr_1600_eco1,cell_area_um2,8890.07
+jcr_1600_eco1,core_area_um2,39295.3
+jcr_1600_eco1,die_area_um2,40209
+jcr_1600_eco1,excepted_endpoints,292
+jcr_1600_eco1,exceptions,11
+jcr_1600_eco1,hold_slack_ns,0.012936
+jcr_1600_eco1,max_delays_ns,15.7092
+jcr_1600_eco1,period_ns,0.625
+jcr_1600_eco1,power_mw,159.304
+jcr_1600_eco1,samples_per_cycle,4
+jcr_1600_eco1,setup_slack_ns,0.023472
+jcr_1600_eco1,synth_cells,49645
+jcr_1600_eco1,timed_endpoints,38524
+jcr_1600_eco1,wire_length_um,597684
+jcr_eco1,bench_cycles,6909
+jcr_eco1,bench_latency_cycles,10
+jcr_eco1,bench_workload_cycles,3066
+jcr_eco1,bench_workload_end_ns,4830
+jcr_eco1,bench_workload_samples,12264
+jcr_eco1,bench_workload_start_ns,2638
+jcr_eco1,cell_area_um2,8890.07
+jcr_eco1,core_area_um2,39295.3
+jcr_eco1,die_area_um2,40209
+jcr_eco1,excepted_endpoints,292
+jcr_eco1,exceptions,11
+jcr_eco1,hold_slack_ns,0.012936
+jcr_eco1,max_delays_ns,15.7092
+jcr_eco1,period_ns,0.7092
+jcr_eco1,power_mw,140.659
+jcr_eco1,samples_per_cycle,4
+jcr_eco1,setup_slack_ns,0.045803
+jcr_eco1,synth_cells,49645
+jcr_eco1,timed_endpoints,38524
+jcr_eco1,wire_length_um,597684

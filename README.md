@@ -11,39 +11,45 @@ gap. The block is one flat level, `jcr`, in ASAP7 (SS 0.63 V 100 C and FF),
 with 20 SRAM macros, two modes (func and shift) and four clocks, and is
 handed to chip integration as a hard macro. It comes in two speed grades of
 one layout: clk_core at 1.41 GHz (709.2 ps, release 1.0) and at 1.6 GHz
-(625 ps, release 1.1).
+(625 ps, release 1.1). Release 1.2 is ECO 1 on that layout: a group whose
+coefficient row fails parity in any lane now leaves invalid, and spare
+cells are seeded for later metal-only changes.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of run r14 (commit 1bf1910), signal layers M2 to M7: four
+The routed block of run r14 (commit 1bf1910, release 1.1's layout, which
+ECO 1 keeps cell for cell), signal layers M2 to M7: four
 lane columns, each with its bank A macros on the west and bank B on the east
 of a channel that holds the lane's multipliers, and the centre column with
 the four capture macros above the calibration engine. The placement by unit
-is in `doc/placement.png`.
+is in `doc/placement.png`, and ECO 1's cells and spare cells over the
+placement in `runs/r15-eco1.png`.
 
 ## Targets
 
-Figures of run r14, the release 1.1 sign-off of the layout of commit
-1bf1910 in both grades, each from its configuration's report.
+Figures of run r15, the release 1.2 sign-off of ECO 1's layout (commit
+e6dd807) in both grades, each from its configuration's report. Release
+1.1's figures (run r14, the same base layout) are in `runs/r14-release-1.1.rst`.
 
-| target | limit | 1.41 GHz | 1.6 GHz | run | commit |
-|---|---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | 4.0 | r14 (testbench workload) | 1bf1910 |
-| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r14 | 1bf1910 |
-| setup slack, func | 0 at SS and FF | +46.2 ps SS, +188.5 ps FF | +23.5 ps SS, +104.3 ps FF | r14 | 1bf1910 |
-| hold slack | 0 in both modes | +13.2 ps (func and shift, FF) | +13.2 ps (func and shift, FF) | r14 | 1bf1910 |
-| clock skew | 60 ps in and between domains | 20.9 ps (sign-off) | 20.9 ps (sign-off) | r14 | 1bf1910 |
-| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r14 | 1bf1910 |
-| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r14 | 1bf1910 |
-| power on the workload | | 140.6 mW | 159.3 mW | r14 | 1bf1910 |
-| SLVT share | at most 25% of cells | 0% | 0% | r14 (own check) | 1bf1910 |
-| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r14 | 1bf1910 |
-| utilization at the start of placement | 62% | 62.4% | same | r14 (floorplan check) | 1bf1910 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r14 | 1bf1910 |
-| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r14 | 1bf1910 |
-| mutants | 85% and 70% in control | 97%, 95% | 97%, 95% | r14 | 1bf1910 |
-| synthesized cells | at most 96,000 | 49,681 | 49,681 | r14 | 1bf1910 |
-| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,144 placed without taps, 70,019 with them (specification, Sizes) | same | r14 | 1bf1910 |
+| target | limit | 1.41 GHz | 1.6 GHz | run |
+|---|---|---|---|---|
+| throughput | 4 samples per cycle | 4.0 | 4.0 | r15 (testbench workload) |
+| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r15 |
+| setup slack, func | 0 at SS and FF | +45.8 ps SS, +188.5 ps FF | +23.5 ps SS, +104.3 ps FF | r15 |
+| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | r15 |
+| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | r15 |
+| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r15 |
+| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r15 |
+| power on the workload | | 140.7 mW | 159.3 mW | r15 |
+| SLVT share | at most 25% of cells | 0% | 0% | r15 (own check) |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r15 |
+| release 1.1's cells moved, resized or removed | 0 (ECO goal) | 0, 0, 0 | 0, 0, 0 | r15 (frozen check) |
+| cells added | at most 723 (ECO goal: the change's 39 and 57 spare clusters of 12) | 723 | 723 | r15 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r15 |
+| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r15 (patched bench) |
+| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | r15 (patched bench) |
+| synthesized cells | at most 96,000 | 49,645 (patched RTL) | 49,645 | r15 |
+| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, the change's 39, 684 spares) | same | r15 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
@@ -51,18 +57,22 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 
 Closed:
 
-- Release 1.1 adds the 1.6 GHz grade on one layout with the 1.41 GHz grade.
-  A clean clone of commit 1bf1910 (with its hand-off views, 6a5bb55) gave
-  **SIGNOFF PASS** in the whole sign-off of both `signoff/jcr.toml` and
-  `signoff/jcr_1600.toml`, and the project's own checks passed (run r14).
-  Under the release bars (`signoff run --release`) both configurations
-  gave SIGNOFF PASS as well, 30 checks passed each.
-- Release 1.0 is commit 9d9bd41 (run r10), signed off at 1.41 GHz.
+- Release 1.2 is ECO 1 on release 1.1's routed database, with release 1.1's
+  RTL, constraints and flow unchanged, so that make rebuilds that database
+  exactly. The change is a patch in `eco/` that make applies to a copy
+  (`make JCR_ECO=eco1`), and the ECO is a script on the routed database
+  (`flow/stages/eco_change.tcl`, `flow/jcr/eco1.tcl`,
+  `flow/jcr/spare_cells.tcl`). A clean clone gave **SIGNOFF PASS** in the
+  whole sign-off of all four configurations, `signoff/jcr.toml` and
+  `signoff/jcr_1600.toml` (release 1.1's layout) and `signoff/jcr_eco1.toml`
+  and `signoff/jcr_1600_eco1.toml` (ECO 1's), and the project's own checks
+  passed on both layouts (run r15). RELEASELINE
+- Release 1.1 is commit 1bf1910 with its views (run r14), both grades on one
+  layout; release 1.0 is commit 9d9bd41 (run r10), signed off at 1.41 GHz.
 - The pin order is designed for chip integration and checked in every
-  build; the pin table `handoff/pins.csv` is unchanged since release 1.0.
-- The hand-off views build from one routed database, per grade where they
-  depend on it, and the committed LEF, the four timing models and the pin
-  table are proved current by every sign-off run of both configurations.
+  build; the pin rows of `handoff/pins.csv` are unchanged since release 1.0.
+- The committed hand-off views are ECO 1's layout's, and the ECO
+  configurations prove them current (design review E4).
 - `signoff/pending` is empty.
 
 Open, or resting on estimates:
@@ -72,11 +82,17 @@ Open, or resting on estimates:
   derate).
 - The IR drop is the block's own, fed at its M9 pins; the chip's drop adds.
 - Equivalence of the routed netlist with the RTL is proved in the
-  functional mode only. The estimator's index register, moved one edge
-  earlier for 1.6 GHz, rests on simulation against release 1.0's unit and
-  on the testbench, because the equivalence checker's proof of that unit
-  alone ran out of time; the routed netlist's equivalence with the whole
-  RTL passed.
+  functional mode only; for ECO 1 against the patched RTL, synthesized
+  again. The estimator's index register, moved one edge earlier for
+  1.6 GHz, rests on simulation against release 1.0's unit and on the
+  testbench, because the equivalence checker's proof of that unit alone ran
+  out of time; the routed netlist's equivalence with the whole RTL passed.
+- On ECO 1's patched copy one mutant survives that release 1.1's bench
+  caught through random start values only (clkgen's clk_half reset never
+  asserted); `tb/README.rst` gives why no check at the ports catches it from
+  a known start.
+- The spare cells are untested by scan (inputs tied, flops off the chains
+  and clocks), so a defect in one shows only when a change uses it.
 - The multiplier lanes' bias constant is worked out for TAPS = 12, which
   the frozen outline and pins fix; another TAPS would need it worked out
   again.
@@ -97,6 +113,18 @@ Open, or resting on estimates:
 - The placement is guided into the lane channels without regions
   (`flow/jcr/place_guide.tcl`, run r13); nothing holds a cell there after
   the second global placement.
+
+## Release 1.2
+
+Release 1.2 is ECO 1 (design review E1 to E4 in `doc/design_review.rst`).
+A group whose row failed parity in any lane leaves with corr_valid low and
+corr_data 0 in all four lanes, its capture record is invalid, and a lane
+parity error sets CAL_BLOCKED; latency and throughput are unchanged. The
+ECO adds 39 cells in filler gaps (seven registers under the patched RTL's
+names, each on a clk_core chain of its own) and 57 clusters of spare cells,
+moves no cell of release 1.1, and routes only the 127 nets whose pins
+changed. The record is `runs/r15-release-1.2.rst`, with the verdict lines in
+`runs/excerpts/r15-*.txt`.
 
 ## Release 1.1
 
@@ -133,7 +161,8 @@ made by the flow.
     make flow         # RTL to GDS, with pictures
     make views        # hand-off views from the routed database
     make views-check  # the hand-off SDCs and timing models against the routed netlist, both grades
-    make signoff      # rebuild everything, run the whole sign-off of both grades and the own checks
+    make JCR_ECO=eco1 flow views  # ECO 1 on release 1.1's routed database, and its views
+    make signoff      # rebuild both layouts, run the whole sign-off of all four configurations and the own checks
 
 `make ci` runs the model's tests, the sign-off function checks (lock,
 design, bench, coverage, mutants), the divider-phase and four-state reset
@@ -141,16 +170,19 @@ simulations, the copy assertions' bad case, the flow at full size through
 detailed routing, the ECO stage and the GDS merge, the route check, the
 clock figures, the SLVT share, the equivalence of the routed netlist with
 the RTL, the early sign-off on the placed design in both grades, and the
-floorplan, pin-order, scan and scan-shift checks.
+floorplan, pin-order, scan and scan-shift checks; then ECO 1: the patched
+model's tests, the patched bench, the ECO stage on the layout just routed,
+its route check, its equivalence with the patched RTL and the frozen check.
 
 ## Views
 
-`make views` writes into `build/jcr/views` the abstract LEF, the SPEF at SS
+`make views` writes into `build/jcr/views` (`build/jcr_eco1/views` with
+`JCR_ECO=eco1`) the abstract LEF, the SPEF at SS
 and FF, the routed netlist, the pin table, and for each grade (1410, 1600)
 a timing model at SS and FF (`jcr_1600_SS.lib`) and a stand-alone SDC for
 each mode and corner (`jcr_1600_func_SS.sdc`). The GDS is
 `build/jcr/final.gds`, one for both grades. The LEF, the four timing models
-and the pin table are committed in `handoff/`.
+and the pin table are committed in `handoff/`, from ECO 1's layout.
 `doc/integration.rst` gives what each view serves, the pin order, clocks,
 resets, port budgets and the exception list.
 
@@ -166,7 +198,8 @@ resets, port budgets and the exception list.
 | `constraints/` | the SDC of each mode (func, shift), one body for both grades, and the flow's SDC |
 | `flow/` | the layout flow: block settings, floorplan, stages, scan scripts |
 | `tools/` | everything that names the team's tools (see `tools/README.rst`) |
-| `signoff/` | the sign-off configuration of each grade, their common part, the locked limits and the pending list |
+| `eco/` | ECO 1's patches of the RTL, testbench, reference model and Python model, and the copy's design description |
+| `signoff/` | the sign-off configurations of each grade for release 1.1's layout and ECO 1's, their common parts, the locked limits and the pending list |
 | `handoff/` | the committed hand-off views: abstract LEF, timing models, pin table |
 | `doc/` | the specification, the interface, the integration notes and the design review record |
 | `runs/` | the run table, the run records and excerpts of sign-off reports |
