@@ -199,8 +199,7 @@ views-check-bad: $(foreach grade,$(VIEW_GRADES),$(VIEWS)/jcr_$(grade)_func_SS.sd
 	done
 
 # The whole sign-off, rebuilt from a clean checkout: release 1.1's layout and ECO 1 on it, the views, the
-# command for both grades of each, and the own checks. Each sign-off run takes the memory of the machine,
-# so they run one after the other.
+# command for both grades of each, and the own checks.
 ECOS := eco1
 
 signoff: flow views
@@ -216,18 +215,18 @@ signoff: flow views
 	    $(MAKE) JCR_ECO=$$eco own-checks || exit 1; \
 	done
 
-# Both grades of one layout side by side, each in its own output folder (about 10 GB each), with
-# SIGNOFF_ARGS such as --record
+# Both grades of one layout, one after the other, each in its own output folder, with SIGNOFF_ARGS such
+# as --record. Two side by side peaked at 41 GB of the machine's 47, and two release runs were ended for
+# memory in their mutant stage.
 PAIR ?=
 signoff-pair:
 	mkdir -p build/signoff
-	status=0; pids=; \
+	status=0; \
 	for name in $(PAIR); do \
-	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_ARGS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_ARGS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 \
+	        || status=1; \
+	    tail -n 3 build/signoff/$$name.log; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for name in $(PAIR); do tail -n 3 build/signoff/$$name.log; done; \
 	exit $$status
 
 # The project's own checks of a routed layout: clock figures, SLVT share, floorplan, pins and scan chains with

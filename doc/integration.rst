@@ -54,8 +54,9 @@ chip adds its own drivers once. Its clock-to-output arcs carry no derate,
 since the chip applies its own. ``make views-check`` times the routed
 netlist with its SPEF and compares the model's port arcs with it, group by
 group, at SS and FF in each grade. A difference beyond 2% and 3 ps is
-listed, and fails the check where the model is the optimistic side. None is
-listed on the layout of release 1.1, and XX on that of release 1.2. The
+listed, and fails the check where the model is the optimistic side. In run r15
+none fails on either layout, and one port group is listed on the safe side
+at SS in each grade, on release 1.1's layout and on release 1.2's alike. The
 models of the two grades carry the same arcs, because no arc depends on the
 clock period, and are written and checked each under its own grade's
 constraints.

@@ -32,7 +32,7 @@ run                             1.41 GHz         1.6 GHz
 =============================== ================ ================
 release 1.1's layout, --record  SIGNOFF PASS     SIGNOFF PASS
 ECO 1's layout, --record        SIGNOFF PASS     SIGNOFF PASS
-ECO 1's layout, --release       REL1410          REL1600
+ECO 1's layout, --release       not completed    not completed
 =============================== ================ ================
 
 The base configurations passed 28 checks each (frozen, antenna, rebuilt,
@@ -41,8 +41,13 @@ moved to the ECO configurations, review E4). The ECO configurations passed
 30 each, frozen, rebuilt and goals among them. The first try of the 1.6 GHz
 base configuration in the clone ended in an error of the routing check
 (its router was killed for memory while three sign-off runs and CI ran
-side by side); run alone it passed. The verdict lines are in
-``excerpts/r15-signoff.txt`` and ``excerpts/r15-release.txt``.
+side by side); run alone it passed. The release bars of the two ECO configurations ran side by side in the
+clone at commit 3c1d1eb, with the figures on record, and both were ended by
+the kernel's out-of-memory killer (8 GB processes of the mutant stage, with
+about 41 GB in use) after 12 and 11 checks, all passed. They are open, and
+``make signoff-pair`` now runs the two grades one after the other. The
+verdict lines are in
+``excerpts/r15-signoff*.txt`` and ``excerpts/r15-release*.txt``.
 
 The ECO
 -------
@@ -122,14 +127,14 @@ Figures against release 1.1
 ================================ ================ ================ ================ ================
 figure                           r14, 1.41 GHz    r15, 1.41 GHz    r14, 1.6 GHz     r15, 1.6 GHz
 ================================ ================ ================ ================ ================
-setup slack, func SS             +46.2 ps         +45.8 ps          +23.5 ps         +23.5 ps
-setup slack, func FF             +188.5 ps        +188.5 ps          +104.3 ps        +104.3 ps
-hold slack, FF, both modes       +13.2 ps         +12.9 ps            +13.2 ps         +12.9 ps
-clock skew (sign-off)            20.9 ps          22.5 ps            20.9 ps          22.5 ps
-port registers about mean        11.0 ps          11.0 ps           11.0 ps          11.0 ps
+setup slack, func SS             +46.2 ps         +45.8 ps         +23.5 ps         +23.5 ps
+setup slack, func FF             +188.5 ps        +188.5 ps        +104.3 ps        +104.3 ps
+hold slack, FF, both modes       +13.2 ps         +12.9 ps         +13.2 ps         +12.9 ps
+clock skew (sign-off)            20.9 ps          22.5 ps          20.9 ps          22.5 ps
+port registers about mean        11.0 ps          11.0 ps          11.0 ps          11.0 ps
 clk_core insertion, SS / FF      289 / 168 ps     289 / 168 ps     289 / 168 ps     289 / 168 ps
-power on the workload            140.6 mW         140.7 mW           159.3 mW         159.3 mW
-static IR drop, worse rail       1.33%            1.33%           1.51%            1.51%
+power on the workload            140.6 mW         140.7 mW         159.3 mW         159.3 mW
+static IR drop, worse rail       1.33%            1.33%            1.51%            1.51%
 synthesized cells                49,681           49,645           49,681           49,645
 placed cells without taps        62,124           62,847           62,124           62,847
 coverage, lines and branches     99.4%, 98.1%     99.4%, 98.1%     99.4%, 98.1%     99.4%, 98.1%
@@ -188,7 +193,12 @@ divider-phase and four-state reset simulations, the copy assertions' bad
 case and views-check-bad. The ECO'd layout's scan chains are 1,231 or
 1,232 flops (chains 0 to 6) and 77 (pclk), with the 57 spare flops off the
 chains, and the scan shift simulation through every chain passes and fails
-on a broken chain. OWNRESULT
+on a broken chain. All
+of them passed on the clone. views-check found no failing port group on
+either layout and listed one on the safe side at SS in each grade. The
+timer's check_setup reports the 57 spare flops' clock pins as unclocked
+(their clocks are tied low), the same with the hand-off SDCs as with the
+modes' own, and the sign-off's constrained check passed.
 
 Not checked
 -----------

@@ -66,7 +66,11 @@ Closed:
   whole sign-off of all four configurations, `signoff/jcr.toml` and
   `signoff/jcr_1600.toml` (release 1.1's layout) and `signoff/jcr_eco1.toml`
   and `signoff/jcr_1600_eco1.toml` (ECO 1's), and the project's own checks
-  passed on both layouts (run r15). RELEASELINE
+  passed on both layouts (run r15).
+  The release bars (`signoff run --release`) of the two ECO configurations
+  did not complete: run side by side, both were ended by the kernel's
+  out-of-memory killer in their mutant stage, after 12 and 11 checks that
+  had all passed. They are open, to be run one at a time.
 - Release 1.1 is commit 1bf1910 with its views (run r14), both grades on one
   layout; release 1.0 is commit 9d9bd41 (run r10), signed off at 1.41 GHz.
 - The pin order is designed for chip integration and checked in every
@@ -76,6 +80,13 @@ Closed:
 - `signoff/pending` is empty.
 
 Open, or resting on estimates:
+
+- The release bars of `signoff/jcr_eco1.toml` and `signoff/jcr_1600_eco1.toml`
+  have not yet completed (see above), so release 1.2 is signed off by the
+  whole sign-off of run r15 but has not passed its release bars.
+- CI was last run on a fresh clone before the route check's fix (commit
+  4c526cc): 22 steps passed, and eco-route failed on the parsing that the
+  fix mends.
 
 - The DRC deck samples 87 of the die's 435 windows.
 - The SRAM macros have typical timing views only (timed with a 10%
