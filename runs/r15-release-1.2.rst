@@ -45,8 +45,9 @@ side by side); run alone it passed. The release bars of the two ECO configuratio
 clone at commit 3c1d1eb, with the figures on record, and both were ended by
 the kernel's out-of-memory killer (8 GB processes of the mutant stage, with
 about 41 GB in use) after 12 and 11 checks, all passed. They are open, and
-``make signoff-pair`` now runs the two grades one after the other. The
-verdict lines are in
+``make signoff-pair`` now runs the two grades one after the other. Run r16
+ran both release runs one at a time from a clean clone of b6c4b70: SIGNOFF
+PASS (``r16-release-1.2-bars.rst``). The verdict lines are in
 ``excerpts/r15-signoff*.txt`` and ``excerpts/r15-release*.txt``.
 
 The ECO

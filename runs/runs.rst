@@ -2,7 +2,9 @@ Runs
 ====
 
 From run r11 on, WNS is at 625 ps (the 1.6 GHz grade), and r11 and r14 give
-the sign-off's own figures.
+the sign-off's own figures. r15 and r16 give the ECO stage's figures on
+release 1.1's routed layout; that stage routes only the changed nets, so it
+has no overflow figure.
 
 One row per run that decided something. Figures are the flow's own, at SS
 with ideal clocks until the clock tree is built and at the worse of SS and
@@ -30,4 +32,8 @@ r12   ab99675           GDS, 625 ps    +8.8     0       +13.4   1 edge     0    
 r13   r12 + guide       GDS, 625 ps    +5.1     0       +12.6   1 edge     0     (66.1% util) r13-placement-trial.rst
 r14   1bf1910           SIGNOFF PASS   +23.5    0       +13.2   1 edge     0     (65.9% util) r14-release-1.1.rst
                         both grades
+r15   e6dd807, ECO 1    SIGNOFF PASS   +12.8    0       +13.6   (ECO)      0                  r15-release-1.2.rst
+      on r14's layout   both grades
+r16   b6c4b70, ECO 1    SIGNOFF PASS,  +12.8    0       +13.6   (ECO)      0                  r16-release-1.2-bars.rst
+                        release bars
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

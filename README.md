@@ -27,29 +27,31 @@ placement in `runs/r15-eco1.png`.
 
 ## Targets
 
-Figures of run r15, the release 1.2 sign-off of ECO 1's layout (commit
-e6dd807) in both grades, each from its configuration's report. Release
-1.1's figures (run r14, the same base layout) are in `runs/r14-release-1.1.rst`.
+Figures of run r16, the release 1.2 sign-off of ECO 1's layout (a clean
+clone of commit b6c4b70) in both grades, each from its configuration's
+report; they equal run r15's (commit e6dd807), which first recorded them.
+Release 1.1's figures (run r14, the same base layout) are in
+`runs/r14-release-1.1.rst`.
 
 | target | limit | 1.41 GHz | 1.6 GHz | run |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | 4.0 | r15 (testbench workload) |
-| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r15 |
-| setup slack, func | 0 at SS and FF | +45.8 ps SS, +188.5 ps FF | +23.5 ps SS, +104.3 ps FF | r15 |
-| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | r15 |
-| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | r15 |
-| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r15 |
-| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r15 |
-| power on the workload | | 140.7 mW | 159.3 mW | r15 |
-| SLVT share | at most 25% of cells | 0% | 0% | r15 (own check) |
-| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r15 |
-| release 1.1's cells moved, resized or removed | 0 (ECO goal) | 0, 0, 0 | 0, 0, 0 | r15 (frozen check) |
-| cells added | at most 723 (ECO goal: the change's 39 and 57 spare clusters of 12) | 723 | 723 | r15 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r15 |
-| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r15 (patched bench) |
-| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | r15 (patched bench) |
-| synthesized cells | at most 96,000 | 49,645 (patched RTL) | 49,645 | r15 |
-| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, the change's 39, 684 spares) | same | r15 |
+| throughput | 4 samples per cycle | 4.0 | 4.0 | r16 (testbench workload) |
+| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r16 |
+| setup slack, func | 0 at SS and FF | +45.8 ps SS, +188.5 ps FF | +23.5 ps SS, +104.3 ps FF | r16 |
+| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | r16 |
+| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | r16 |
+| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r16 |
+| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r16 |
+| power on the workload | | 140.7 mW | 159.3 mW | r16 |
+| SLVT share | at most 25% of cells | 0% | 0% | r16 (own check) |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r16 |
+| release 1.1's cells moved, resized or removed | 0 (ECO goal) | 0, 0, 0 | 0, 0, 0 | r16 (frozen check) |
+| cells added | at most 723 (ECO goal: the change's 39 and 57 spare clusters of 12) | 723 | 723 | r16 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r16 |
+| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r16 (patched bench) |
+| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | r16 (patched bench) |
+| synthesized cells | at most 96,000 | 49,645 (patched RTL) | 49,645 | r16 |
+| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, the change's 39, 684 spares) | same | r16 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
@@ -66,11 +68,11 @@ Closed:
   whole sign-off of all four configurations, `signoff/jcr.toml` and
   `signoff/jcr_1600.toml` (release 1.1's layout) and `signoff/jcr_eco1.toml`
   and `signoff/jcr_1600_eco1.toml` (ECO 1's), and the project's own checks
-  passed on both layouts (run r15).
-  The release bars (`signoff run --release`) of the two ECO configurations
-  did not complete: run side by side, both were ended by the kernel's
-  out-of-memory killer in their mutant stage, after 12 and 11 checks that
-  had all passed. They are open, to be run one at a time.
+  passed on both layouts (run r15, and again from one commit in run r16).
+  `signoff run --release` gave **SIGNOFF PASS** for both ECO
+  configurations, one after the other, each in its own output folder
+  (run r16, clean clone of b6c4b70). Run r15's release runs, side by side,
+  had been ended for memory; sign-off runs now go one at a time.
 - Release 1.1 is commit 1bf1910 with its views (run r14), both grades on one
   layout; release 1.0 is commit 9d9bd41 (run r10), signed off at 1.41 GHz.
 - The pin order is designed for chip integration and checked in every
@@ -78,15 +80,11 @@ Closed:
 - The committed hand-off views are ECO 1's layout's, and the ECO
   configurations prove them current (design review E4).
 - `signoff/pending` is empty.
+- CI (`.ci/run`) passed when commit b6c4b70 landed (944 s); it was not run
+  again by hand in run r16, whose later commits change only the README and
+  `runs/`.
 
 Open, or resting on estimates:
-
-- The release bars of `signoff/jcr_eco1.toml` and `signoff/jcr_1600_eco1.toml`
-  have not yet completed (see above), so release 1.2 is signed off by the
-  whole sign-off of run r15 but has not passed its release bars.
-- CI was last run on a fresh clone before the route check's fix (commit
-  4c526cc): 22 steps passed, and eco-route failed on the parsing that the
-  fix mends.
 
 - The DRC deck samples 87 of the die's 435 windows.
 - The SRAM macros have typical timing views only (timed with a 10%
@@ -136,6 +134,17 @@ names, each on a clk_core chain of its own) and 57 clusters of spare cells,
 moves no cell of release 1.1, and routes only the 127 nets whose pins
 changed. The record is `runs/r15-release-1.2.rst`, with the verdict lines in
 `runs/excerpts/r15-*.txt`.
+
+Release 1.2 is commit b6c4b70 with its views. From a clean clone of it
+beside the locked limits, `make signoff` built release 1.1's layout once,
+applied ECO 1, and ran the whole sign-off of all four configurations and
+the project's own checks on both layouts: SIGNOFF PASS in each (run r16).
+`signoff run --release` then gave SIGNOFF PASS for `signoff/jcr_eco1.toml`
+and `signoff/jcr_1600_eco1.toml`, one after the other, each in its own
+output folder. The clone's views equal the committed ones byte for byte, and
+every figure equals run r15's on record. The record is
+`runs/r16-release-1.2-bars.rst`, with the verdict lines in
+`runs/excerpts/r16-*.txt`.
 
 ## Release 1.1
 
