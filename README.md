@@ -80,9 +80,9 @@ Closed:
 - The committed hand-off views are ECO 1's layout's, and the ECO
   configurations prove them current (design review E4).
 - `signoff/pending` is empty.
-- CI (`.ci/run`) passed when commit b6c4b70 landed (944 s); it was not run
-  again by hand in run r16, whose later commits change only the README and
-  `runs/`.
+- CI (`.ci/run`) passed when commit b6c4b70 landed (944 s), and on a fresh
+  clone of f56a444 (run r16's records) with an empty HOME: 23 steps passed,
+  0 failed, in 32 minutes on this machine.
 
 Open, or resting on estimates:
 
