@@ -2,12 +2,18 @@
 DESIGN := jcr
 STAGES := flow/stages
 
-# An ECO (JCR_ECO=eco1) builds in a folder of its own, from release 1.1's routed database and a patched copy of
-# the RTL, testbench and models. Without it, make builds release 1.1.
+# An ECO builds in a folder of its own, from the routed database of the release before it and a patched copy of
+# the RTL, testbench and models. ECO 1 (JCR_ECO=eco1) starts from release 1.1 and takes eco/eco1's patches;
+# ECO 2 (JCR_ECO=eco2) starts from ECO 1's layout and takes eco/eco1's patches, then eco/eco2's. Without
+# JCR_ECO, make builds release 1.1.
 JCR_ECO ?=
 export JCR_ECO
-BASE_BUILD := build/$(DESIGN)
-BUILD := $(BASE_BUILD)$(if $(JCR_ECO),_$(JCR_ECO))
+ECO_CHAIN_eco1 := eco1
+ECO_CHAIN_eco2 := eco1 eco2
+ECO_PARENT_eco1 := build/$(DESIGN)
+ECO_PARENT_eco2 := build/$(DESIGN)_eco1
+BASE_BUILD := $(if $(JCR_ECO),$(ECO_PARENT_$(JCR_ECO)),build/$(DESIGN))
+BUILD := build/$(DESIGN)$(if $(JCR_ECO),_$(JCR_ECO))
 LOGS := $(BUILD)/logs
 SOURCE := $(BUILD)/src
 
@@ -77,6 +83,18 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAGES)/eco.tcl flow/jcr/eco.tcl
 ifeq ($(JCR_ECO),)
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAGES)/finish.tcl
 	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
+else ifeq ($(JCR_ECO),eco2)
+# ECO 2 on ECO 1's routed database, in metal alone: spare cells rewired, and only the changed nets routed, in
+# a scratch session that holds every other wire
+$(BUILD)/final.odb: $(BASE_BUILD)/final.odb $(BASE_BUILD)/scan_chains.txt $(BUILD)/synth.v $(STAGES)/eco_metal.tcl \
+    $(STAGES)/eco_metal_route.tcl flow/jcr/eco2.tcl flow/lib/eco_place.tcl flow/lib/held_nets.py $(SETUP) $(SDC) | $(LOGS)
+	$(PNR_RUN) $(STAGES)/eco_metal.tcl > $(LOGS)/eco_change.log 2>&1
+	python3 flow/lib/held_nets.py hold $(BUILD)/eco_edit.def $(BUILD)/reports/eco_change.nets.txt \
+	    > $(BUILD)/eco_scratch.def
+	STAGE=route $(PNR_RUN) $(STAGES)/eco_metal_route.tcl > $(LOGS)/eco_route.log 2>&1
+	python3 flow/lib/held_nets.py splice $(BUILD)/eco_edit.def $(BUILD)/eco_routed.def \
+	    $(BUILD)/reports/eco_change.nets.txt > $(BUILD)/eco_spliced.def
+	STAGE=final $(PNR_RUN) $(STAGES)/eco_metal_route.tcl > $(LOGS)/eco_final.log 2>&1
 else
 # ECO 1 on release 1.1's routed database: the patch's cells and the spare cells in filler gaps, and the
 # changed nets routed again
@@ -85,17 +103,19 @@ $(BUILD)/final.odb: $(BASE_BUILD)/final.odb $(BUILD)/synth.v $(STAGES)/eco_chang
 	$(PNR_RUN) $(STAGES)/eco_change.tcl > $(LOGS)/eco_change.log 2>&1
 endif
 
-# Patched copy of the RTL, testbench and models, with the design description that points to it
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Patched copy of the RTL, testbench and models, with the design description that points to it: each ECO's
+# patches in the order of its chain
+ECO_PATCHES := $(foreach eco,$(ECO_CHAIN_$(JCR_ECO)),$(sort $(wildcard eco/$(eco)/*.patch)))
+ECO_TESTS := $(foreach eco,$(ECO_CHAIN_$(JCR_ECO)),eco/$(eco)/bench_tests.txt)
 
 $(SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/test_model.py design.json eco/design_json.py \
-    eco/bench_tests.txt
+    $(ECO_TESTS)
 	rm -rf $(SOURCE)
 	mkdir -p $(SOURCE)/tests
 	cp -r rtl tb model $(SOURCE)/
 	cp -r tests/test_model.py tests/cases $(SOURCE)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(SOURCE) < $$patch || exit 1; done
-	python3 eco/design_json.py $(SOURCE) eco/bench_tests.txt > $@.tmp
+	python3 eco/design_json.py $(SOURCE) $(ECO_TESTS) > $@.tmp
 	mv $@.tmp $@
 
 eco-source: $(SOURCE)/design.json

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the design description of an ECO's patched copy: design_json.py SOURCE_DIR [TESTS] > design.json"""
+"""Writes the design description of an ECO's patched copy: design_json.py SOURCE_DIR [TESTS...] > design.json"""
 import json
 import sys
 
@@ -15,9 +15,9 @@ design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 design["model"] = patched(design["model"])
 
-# Tests that the patch adds to the bench, one plusarg line each
-if len(sys.argv) > 2:
-    for line in open(sys.argv[2]):
+# Tests that the patches add to the bench, one plusarg line each
+for tests in sys.argv[2:]:
+    for line in open(tests):
         line = line.strip()
         if line and not line.startswith("#"):
             design["bench"]["plusargs"].append(line)

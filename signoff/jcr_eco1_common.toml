@@ -1,5 +1,5 @@
 # Sign-off entries of ECO 1 common to both speed grades: the layout held against release 1.1's routed
-# database, the ECO's own targets, and the committed hand-off views, which are the ECO'd layout's
+# database and the ECO's own targets. The committed hand-off views are ECO 2's layout's.
 
 # Release 1.1's layout, rebuilt by make from the same commit
 [frozen]
@@ -21,16 +21,3 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 723
-
-# Committed hand-off views, each equal to the one that make views has just built from the ECO'd layout
-[[rebuilt]]
-committed = "handoff/jcr.lef"
-built = "build/jcr_eco1/views/jcr.lef"
-
-[[rebuilt]]
-committed = "handoff/jcr_*.lib"
-built = "build/jcr_eco1/views/jcr_*.lib"
-
-[[rebuilt]]
-committed = "handoff/pins.csv"
-built = "build/jcr_eco1/views/pins.csv"

@@ -8,9 +8,9 @@ set flow_sdc constraints/jcr.sdc
 set build_dir build/$design
 set threads 8
 
-# An ECO's layout and its patched copy of the RTL have a folder of their own
+# An ECO's layout and its patched copy of the RTL have a folder of their own. ECO 2 starts from ECO 1's layout.
 if {[info exists ::env(JCR_ECO)] && $::env(JCR_ECO) ne ""} {
-    set base_build_dir $build_dir
+    set base_build_dir [dict get {eco1 build/jcr eco2 build/jcr_eco1} $::env(JCR_ECO)]
     set build_dir build/${design}_$::env(JCR_ECO)
     set rtl_files [lsort [glob $build_dir/src/rtl/*.sv]]
 }
