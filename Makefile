@@ -27,7 +27,7 @@ endif
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks signoff-pair pictures doc-pictures pin-table clock-report route-check equiv early ci signoff clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks signoff-pair pictures doc-pictures pin-table clock-report route-check equiv early ci signoff signoff-previous clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -87,12 +87,10 @@ else ifeq ($(JCR_ECO),eco2)
 # ECO 2 on ECO 1's routed database, in metal alone: spare cells rewired, and only the changed nets routed, in
 # a scratch session that holds every other wire
 $(BUILD)/final.odb: $(BASE_BUILD)/final.odb $(BASE_BUILD)/scan_chains.txt $(BUILD)/synth.v $(STAGES)/eco_metal.tcl \
-    $(STAGES)/eco_metal_route.tcl flow/jcr/eco2.tcl flow/lib/eco_place.tcl flow/lib/held_nets.py $(SETUP) $(SDC) | $(LOGS)
+    $(STAGES)/eco_metal_route.tcl flow/jcr/eco2.tcl flow/lib/eco_place.tcl flow/lib/def_splice.py $(SETUP) $(SDC) | $(LOGS)
 	$(PNR_RUN) $(STAGES)/eco_metal.tcl > $(LOGS)/eco_change.log 2>&1
-	python3 flow/lib/held_nets.py hold $(BUILD)/eco_edit.def $(BUILD)/reports/eco_change.nets.txt \
-	    > $(BUILD)/eco_scratch.def
 	STAGE=route $(PNR_RUN) $(STAGES)/eco_metal_route.tcl > $(LOGS)/eco_route.log 2>&1
-	python3 flow/lib/held_nets.py splice $(BUILD)/eco_edit.def $(BUILD)/eco_routed.def \
+	python3 flow/lib/def_splice.py $(BUILD)/eco_edit.def $(BUILD)/eco_routed.def \
 	    $(BUILD)/reports/eco_change.nets.txt > $(BUILD)/eco_spliced.def
 	STAGE=final $(PNR_RUN) $(STAGES)/eco_metal_route.tcl > $(LOGS)/eco_final.log 2>&1
 else
@@ -218,22 +216,28 @@ views-check-bad: $(foreach grade,$(VIEW_GRADES),$(VIEWS)/jcr_$(grade)_func_SS.sd
 	        $(MODEL_CHECK)/model_$${grade}_FF_as_SS.txt; test $$? -eq 1 || exit 1; \
 	done
 
-# The whole sign-off, rebuilt from a clean checkout: release 1.1's layout and ECO 1 on it, the views, the
-# command for both grades of each, and the own checks.
-ECOS := eco1
+# The release's sign-off, rebuilt from a clean checkout: release 1.1's layout, ECO 1 on it and ECO 2 on ECO 1's,
+# ECO 2's views, the command for both grades of ECO 2's layout, which the release hands off, and the own checks
+# on it
+signoff: flow
+	$(MAKE) JCR_ECO=eco1 final
+	$(MAKE) JCR_ECO=eco2 flow views
+	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco2 $(DESIGN)_1600_eco2"
+	$(MAKE) JCR_ECO=eco2 own-checks
+	$(MAKE) JCR_ECO=eco2 views-check-bad
 
-signoff: flow views
+# The second target: release 1.1's and ECO 1's configurations, whose inputs are unchanged since release 1.2,
+# with the own checks on both layouts and the bad cases of the RTL checks
+signoff-previous: flow views
 	$(MAKE) signoff-pair PAIR="$(DESIGN) $(DESIGN)_1600"
 	$(MAKE) own-checks
 	bash tests/run_divider_phase.sh
 	bash tests/run_copy_checks_bad.sh
 	bash tests/run_reset_xcheck.sh
 	$(MAKE) views-check-bad
-	for eco in $(ECOS); do \
-	    $(MAKE) JCR_ECO=$$eco flow views || exit 1; \
-	    $(MAKE) signoff-pair PAIR="$(DESIGN)_$$eco $(DESIGN)_1600_$$eco" || exit 1; \
-	    $(MAKE) JCR_ECO=$$eco own-checks || exit 1; \
-	done
+	$(MAKE) JCR_ECO=eco1 flow views
+	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco1 $(DESIGN)_1600_eco1"
+	$(MAKE) JCR_ECO=eco1 own-checks
 
 # Both grades of one layout, one after the other, each in its own output folder, with SIGNOFF_ARGS such
 # as --record. Two side by side peaked at 41 GB of the machine's 47, and two release runs were ended for
@@ -250,15 +254,15 @@ signoff-pair:
 	exit $$status
 
 # The project's own checks of a routed layout: clock figures, SLVT share, floorplan, pins and scan chains with
-# the scan shift simulation, the router's result, and the hand-off views. An ECO's layout keeps the base's
-# floorplan, so it is held to the base's floorplan DEF.
+# the scan shift simulation, the router's result, and the hand-off views. An ECO's layout keeps release 1.1's
+# floorplan, so it is held to release 1.1's floorplan DEF.
 own-checks: $(BUILD)/final.gds
 	$(MAKE) clock-report CLOCK_STAGE=final
 	python3 tests/check_vt_share.py $(BUILD)/final.def
 ifeq ($(JCR_ECO),)
 	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
 else
-	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh $(BASE_BUILD)/scan_swap.def $(BUILD)/final.def \
+	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh build/$(DESIGN)/scan_swap.def $(BUILD)/final.def \
 	    $(BUILD)/final_cells.v $(BUILD)/scan_chains.txt
 endif
 	$(MAKE) route-check
@@ -296,10 +300,11 @@ else
 pictures: $(BUILD)/pictures/final.png $(BUILD)/pictures/eco.png
 endif
 
-# An ECO's added cells over the base's placement
+# An ECO's added cells (ECO 1) or used spare cells (ECO 2) over the base's placement
+ECO_CELLS := $(BUILD)/reports/$(if $(filter eco2,$(JCR_ECO)),eco_change.spares.txt,eco_change.cells.txt)
+
 $(BUILD)/pictures/eco.png: $(BUILD)/final.odb $(STAGES)/eco_picture.py $(STAGES)/unit_picture.py
-	python3 $(STAGES)/eco_picture.py $(BUILD)/final.def $(BUILD)/reports/eco_change.cells.txt -o $@ \
-	    > $(LOGS)/eco_picture.log 2>&1
+	python3 $(STAGES)/eco_picture.py $(BUILD)/final.def $(ECO_CELLS) -o $@ > $(LOGS)/eco_picture.log 2>&1
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb $(STAGES)/picture.tcl
 	STAGE=$* $(VIEWER_RUN) $(STAGES)/picture.tcl > $(LOGS)/picture_$*.log 2>&1
@@ -323,7 +328,8 @@ $(VIEWS)/pins.csv: $(BUILD)/final.odb flow/pin_table.py
 # Router DRC, unrouted nets and slack at both corners of the final design
 route-check: $(BUILD)/final.gds tests/route_nets.tcl tests/check_route.py
 	$(PNR_RUN) tests/route_nets.tcl > $(LOGS)/route_nets.log 2>&1
-	python3 tests/check_route.py $(BUILD) $(if $(JCR_ECO),--route-log logs/eco_change.log --corners reports/final.corners.txt)
+	python3 tests/check_route.py $(BUILD) $(if $(JCR_ECO),--route-log logs/$(if $(filter eco2,$(JCR_ECO)),eco_route.log,eco_change.log) \
+	    --corners reports/final.corners.txt)
 
 # Equivalence of the final netlist with the RTL
 equiv: $(BUILD)/final.odb

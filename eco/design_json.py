@@ -15,11 +15,13 @@ design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 design["model"] = patched(design["model"])
 
-# Tests that the patches add to the bench, one plusarg line each
+# Tests that the patches add to the bench, one plusarg line each, and the bench's time in seconds
 for tests in sys.argv[2:]:
     for line in open(tests):
         line = line.strip()
-        if line and not line.startswith("#"):
+        if line.startswith("seconds "):
+            design["bench"]["seconds"] = int(line.split()[1])
+        elif line and not line.startswith("#"):
             design["bench"]["plusargs"].append(line)
 
 json.dump(design, sys.stdout, indent=2)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off, and
-# ECO 1 on that layout
+# The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off, ECO 1
+# on that layout as far as its routed database, and ECO 2 on ECO 1's
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,6 +23,47 @@ step() {
     fi
 }
 
+# Steps in the background, one after the other, each with its log and status in build/ci; collect waits for
+# them and counts them. The simulations and the early sign-off runs overlap the flow this way.
+background=()
+
+background_steps() {
+    mkdir -p build/ci
+    (
+        while [ $# -gt 0 ]; do
+            local name=$1
+            local command=$2
+            shift 2
+            local started=$SECONDS
+            eval "$command" >"build/ci/$name.out" 2>&1
+            echo "$? $((SECONDS - started))" >"build/ci/$name.status"
+        done
+    ) &
+    while [ $# -gt 0 ]; do
+        background+=("$1")
+        rm -f "build/ci/$1.status"
+        shift 2
+    done
+}
+
+collect() {
+    wait
+    local name status seconds
+    for name in "${background[@]}"; do
+        echo "=== $name (background): $(head -n 1 "build/ci/$name.out" 2>/dev/null)"
+        tail -n 40 "build/ci/$name.out" 2>/dev/null
+        if [ -f "build/ci/$name.status" ] && read -r status seconds <"build/ci/$name.status" && [ "$status" = 0 ]; then
+            passed=$((passed + 1))
+            echo "=== $name: pass ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "=== $name: FAIL (${seconds:-?} s)"
+        fi
+    done
+    background=()
+}
+
 # Verdict lines that count: SIGNOFF OPEN or PARTIAL pass, anything else fails
 signoff_step() {
     local config=$1
@@ -38,29 +79,40 @@ signoff_step() {
 
 step model python3 -m pytest -q tests/test_model.py
 step vectors python3 model/make_vectors.py --check
-step function signoff_step signoff/jcr.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants
-step divider-phase bash tests/run_divider_phase.sh
-step copy-checks-bad bash tests/run_copy_checks_bad.sh
 step path-classes-cases bash tests/run_path_classes_cases.sh
-step reset-xcheck bash tests/run_reset_xcheck.sh
+background_steps \
+    function "signoff_step signoff/jcr.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants" \
+    divider-phase "bash tests/run_divider_phase.sh" \
+    copy-checks-bad "bash tests/run_copy_checks_bad.sh" \
+    reset-xcheck "bash tests/run_reset_xcheck.sh"
 step flow make gds
+background_steps \
+    early "signoff_step signoff/jcr.toml build/signoff/ci-early --early build/jcr/place.def" \
+    early-1600 "signoff_step signoff/jcr_1600.toml build/signoff/ci-early-1600 --early build/jcr/place.def"
 step route make route-check
 step clocks make clock-report CLOCK_STAGE=final
 step vt-share python3 tests/check_vt_share.py build/jcr/final.def
 step route-cases python3 tests/check_route.py --self-test
 step equiv make equiv
-step early signoff_step signoff/jcr.toml build/signoff/ci-early --early build/jcr/place.def
-step early-1600 signoff_step signoff/jcr_1600.toml build/signoff/ci-early-1600 --early build/jcr/place.def
 step floorplan-scan bash tests/run_checks.sh build/jcr/scan_swap.def build/jcr/place.def build/jcr/place.v build/jcr/scan_chains.txt
 
-# ECO 1: the patched copy's bench, the ECO stage on the layout routed above, its routing and equivalence
-step eco-source make JCR_ECO=eco1 eco-source
-step eco-model make JCR_ECO=eco1 eco-model
-step eco-function signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-function --only lock,design,bench
-step eco-flow make JCR_ECO=eco1 gds
-step eco-route make JCR_ECO=eco1 route-check
-step eco-equiv make JCR_ECO=eco1 equiv
-step eco-frozen signoff_step signoff/jcr_eco1.toml build/signoff/ci-eco-frozen --only frozen
+# ECO 1: its copy's equivalence, on its routed database, which ECO 2 starts from. Its bench runs in ECO 2's,
+# which holds every ECO 1 test, and its route and frozen checks in the release's second target.
+step eco1-source make JCR_ECO=eco1 eco-source
+step eco1-model make JCR_ECO=eco1 eco-model
+step eco1-flow make JCR_ECO=eco1 final
+step eco1-equiv make JCR_ECO=eco1 equiv
+
+# ECO 2: the patched copy's bench, the metal-only stage on ECO 1's layout, its routing, equivalence and frozen
+# table
+step eco2-source make JCR_ECO=eco2 eco-source
+step eco2-model make JCR_ECO=eco2 eco-model
+step eco2-function signoff_step signoff/jcr_eco2.toml build/signoff/ci-eco2-function --only lock,design,bench
+step eco2-flow make JCR_ECO=eco2 gds
+step eco2-route make JCR_ECO=eco2 route-check
+step eco2-equiv make JCR_ECO=eco2 equiv
+step eco2-frozen signoff_step signoff/jcr_eco2.toml build/signoff/ci-eco2-frozen --only frozen
+collect
 
 echo
 for name in "${failures[@]}"; do
