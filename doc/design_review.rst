@@ -131,3 +131,35 @@ E4   The base and the ECO configurations cannot both prove   medium   The [[rebu
                                                                       release 1.1's rebuilt layout without them                     jcr_1600_eco1 at release
                                                                                                                                     1.2
 ==== ======================================================= ======== ============================================================= ===========================
+
+ECO 2 review
+------------
+
+The plan for ECO 2, the metal-only change of release 1.2's layout that makes
+release 1.3, was reviewed before any change.
+
+==== ======================================================= ======== ============================================================= ===========================
+id   failing case                                            severity fix                                                           covered by
+==== ======================================================= ======== ============================================================= ===========================
+K1   A bench case expects a used record and a clean round    medium   The case is split. In traffic the group is valid, the lane's  test=parity (ECO 2's
+     on the lane whose row is bad. Pass B reads the bad               bit set and CAL_BLOCKED clear. A round on another lane uses   cases after ECO 1's)
+     row, so the engine's own check ends the round with               the records of the groups that the bad row made (bit 1) or
+     ENGINE_PARITY_ERROR and CAL_BLOCKED, as in release 1.1           skips them (bit 0). A round on the bad lane ends at the row
+                                                                      with the engine's error at either value
+K2   Every ECO's patches go into every patched copy, so      medium   Each ECO has its own patch folder and test list. ECO 1's      CI's ECO 1 equivalence
+     ECO 1's copy gains the bit, and its equivalence and              copy takes eco/eco1, and ECO 2's takes eco/eco1 and then      step; the second target's
+     bench fail                                                       eco/eco2. ECO 1's equivalence stays in CI                     sign-off of jcr_eco1 and
+                                                                                                                                    jcr_1600_eco1
+K3   The register run writes 1 to CTRL's reserved bits and   medium   ECO 2's bench patch grows the register model's CTRL mask      test=registers on the
+     expects 0, which bit 2 now breaks                                from 0x3 to 0x7 and expects 0x4. The specification and the    patched copy
+                                                                      interface say that software keeps the bit by a
+                                                                      read-modify-write
+K4   The spare flop on the nearest chain can leave the       low      The spare flop joins EST_EN's chain, which the ECO script     floorplan and scan check
+     clk_core chains two flops apart                                  checks is one of the shortest, right after EST_EN             and scan shift simulation
+                                                                                                                                    on ECO 2's layout
+K5   CI took 32 minutes at release 1.2, and the plan only    low      CI builds ECO 1 only to its routed database and keeps its     CI's own timing of each
+     adds to it                                                       equivalence. ECO 2's bench stands for ECO 1's, and ECO 1's    step, recorded in the
+                                                                      route and frozen checks move to the second target. The        README
+                                                                      simulations and the early sign-off runs go in the
+                                                                      background beside the flow
+==== ======================================================= ======== ============================================================= ===========================

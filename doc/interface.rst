@@ -55,6 +55,14 @@ a bad row, every group is dropped until the row is reloaded. In release 1.1
 the group leaves valid, computed from the row as read, and the error shows
 only in STATUS.LANE_PARITY_ERROR, which release 1.2 still sets.
 
+Release 1.3 (ECO 2) lets software choose. With CTRL.KEEP_BAD_ROWS set, a
+group that read a bad row leaves valid, computed from the row as read, as in
+release 1.1, and a lane parity error does not block calibration. A receiver
+that fills invalid samples by interpolation may prefer this while it reloads
+a row whose parity bit itself has flipped. STATUS.LANE_PARITY_ERROR is set
+either way. With the bit clear, which is its reset value, the block behaves
+as release 1.2.
+
 Through-bus
 -----------
 
@@ -101,7 +109,7 @@ offset  name           type contents
 0x008   STATUS         RW1C [0] BUSY (RO), [1] CAL_BLOCKED (RO),
                             [2] ENGINE_PARITY_ERROR, [7:4] LANE_PARITY_ERROR,
                             [9:8] ERROR_LANE (RO), [23:16] ERROR_ROW (RO)
-0x010   CTRL           RW   [0] RUN, [1] EST_EN
+0x010   CTRL           RW   [0] RUN, [1] EST_EN, [2] KEEP_BAD_ROWS (release 1.3)
 0x014   SWAP_COUNT     RO   [15:0] swaps since reset, wrapping
 0x018   EST_TIMING     RO   [15:0] the estimator's current estimate E
 0x020   NOM_DELAY0     RW   [10:0] lane 0 nominal delay, 3.8 samples
@@ -142,6 +150,15 @@ cycles after the write completes. A write that would change RUN while BUSY is
 high completes with ``apb_slverr`` and no effect. EST_EN is sampled when the
 corrector starts.
 
+KEEP_BAD_ROWS (release 1.3) is written with RUN and EST_EN by every CTRL write
+that is not refused, so software that starts or stops the corrector keeps it
+by a read-modify-write of CTRL. A refused write leaves it as it was, and a
+core reset clears it. It acts on each group once, when the group's row check
+is registered at edge 6, so the group's four lanes, its capture record and
+CAL_BLOCKED always follow the same value. Groups near the write may follow
+either value; the specification (ECO 2) gives that window in clk_core cycles
+before the write completes.
+
 TONE_FREQ, TONE_PHASE and EST_SHIFT. A write while RUN is 1 completes with
 ``apb_slverr`` and no effect.
 
@@ -169,7 +186,10 @@ while BUSY
 STOP while a round runs                  OKAY; the round ends after the current lane's pass B
 STOP while idle or during another        OKAY, no effect
 command
-CTRL.RUN change while BUSY               apb_slverr, no effect (EST_EN alone may be written)
+CTRL.RUN change while BUSY               apb_slverr, no effect, KEEP_BAD_ROWS kept (EST_EN and
+                                         KEEP_BAD_ROWS alone may be written)
+KEEP_BAD_ROWS changed in traffic         each group follows the old or the new value whole, as
+                                         the CTRL paragraph gives the window
 CAL while stopped or CAL_BLOCKED         apb_slverr, no effect
 TONE_FREQ, TONE_PHASE, EST_SHIFT write   apb_slverr, no effect
 while running
@@ -197,5 +217,6 @@ core reset during a round                the round is abandoned, bank A is activ
 lane parity error during a round         the round goes on. In release 1.2 its passes skip the
                                          dropped groups' records, and CAL_BLOCKED is set, so
                                          the next CAL fails until a LOAD while stopped. In
-                                         release 1.1 CAL_BLOCKED is not set
+                                         release 1.1, and in release 1.3 with KEEP_BAD_ROWS
+                                         set, the records are used and CAL_BLOCKED is not set
 ======================================== ========================================================

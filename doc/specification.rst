@@ -791,6 +791,79 @@ one connects its clock to the nearest leaf of the right domain (clk_core,
 the estimator's clk_half or the APB unit's pclk) and puts it on a chain, as
 ECO 1 did for its own flops.
 
+ECO 2: keeping rows that fail parity
+------------------------------------
+
+ECO 1 drops every group whose row fails parity. A row whose parity bit
+itself has flipped then drops good groups until software reloads it, and a
+receiver that fills invalid samples by interpolation may prefer release
+1.1's behaviour while it reloads. Release 1.3 (ECO 2) gives software that
+choice as CTRL bit 2, KEEP_BAD_ROWS, and is made in metal alone on the spare
+cells of release 1.2.
+
+With the bit clear, its reset value, the block behaves as release 1.2. With
+the bit set, a group that read a bad row behaves as in release 1.1. It
+leaves valid, computed from the row as read, its capture record stays valid
+and is used by a round, and a lane parity error does not set CAL_BLOCKED.
+STATUS.LANE_PARITY_ERROR is set in both cases, and an engine parity error
+sets CAL_BLOCKED in both, because the engine's own check is unchanged. A
+round on the lane whose row is bad therefore still ends at that row.
+
+The bit acts in one place. The row check registered at edge 6 becomes
+
+::
+
+    rows_good_6 <= (no lane's parity flag set) or KEEP_BAD_ROWS
+
+and everything after it follows from rows_good_6 as in ECO 1: rows_good_7
+to rows_good_9 clear the lanes' outputs, the record takes lane 2's
+corr_valid at edge 11, and CAL_BLOCKED is set from rows_good_6. Each group
+is decided once, so its four lanes, its record and CAL_BLOCKED always agree,
+across a swap, a round, a refused write and a core reset.
+
+The bit sits in the register file on clk_core and is written with RUN and
+EST_EN by every CTRL write that is not refused, with the same enable and
+synchronous reset as EST_EN. The core-side register is written when the
+request reaches the core, 3 to 4 pclk cycles before the APB write completes,
+because the acknowledge passes a two-stage synchronizer and a response
+register on pclk. A group takes the value that the bit holds at its edge 6,
+and leaves on ``corr_data`` 4 cycles later. So, counted back from the
+write's completion:
+
+============================================= ==========================
+edge 6 of the group                           follows
+============================================= ==========================
+5 pclk cycles or more before the completion   the old value
+between 5 and 2 pclk cycles before            either value, whole
+less than 2 pclk cycles before, or later      the new value
+============================================= ==========================
+
+With pclk at 100 MHz the window of either value runs from 70.5 to 28.2
+clk_core cycles before the completion at 1.41 GHz (50 to 20 ns), and from 80
+to 32 at 1.6 GHz. The extra pclk cycle at each end covers the synchronizers.
+In the testbench the new value took effect 51 or 52 cycles before the
+completion at 1.41 GHz.
+
+A core reset clears the bit with every other core register. The reset also
+flushes the pipeline, so the first group that reads a bad row after it is
+dropped again, until software sets the bit anew. The latency stays exactly
+10 cycles at four samples a cycle, and no port, address or other field
+changes.
+
+ECO 2 in metal
+~~~~~~~~~~~~~~
+
+Every cell of release 1.2 keeps its master, name and place, the fillers and
+unused spares included. The change rewires spare cells of release 1.2,
+found by kind and distance, and takes their inputs off their cluster's tie
+net. Existing cells are found by query on the netlist: EST_EN's register and
+its next-state gate (an AO32 whose inputs are the CTRL write enable or the
+core reset, its complement, the reset's complement, write data bit 1 and
+EST_EN), the read mux's hold term at read_data[2], and ECO 1's rows_good_6.
+The script checks each of these structures and stops if one differs.
+
+ECO2_TABLE_PLACEHOLDER
+
 Budgets
 -------
 
