@@ -301,7 +301,7 @@ pictures: $(BUILD)/pictures/final.png $(BUILD)/pictures/eco.png
 endif
 
 # An ECO's added cells (ECO 1) or used spare cells (ECO 2) over the base's placement
-ECO_CELLS := $(BUILD)/reports/$(if $(filter eco2,$(JCR_ECO)),eco_change.spares.txt,eco_change.cells.txt)
+ECO_CELLS := $(BUILD)/reports/$(if $(filter eco2,$(JCR_ECO)),eco_change.spares.txt --used-spares,eco_change.cells.txt)
 
 $(BUILD)/pictures/eco.png: $(BUILD)/final.odb $(STAGES)/eco_picture.py $(STAGES)/unit_picture.py
 	python3 $(STAGES)/eco_picture.py $(BUILD)/final.def $(ECO_CELLS) -o $@ > $(LOGS)/eco_picture.log 2>&1

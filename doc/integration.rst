@@ -7,24 +7,26 @@ beside the views: how each view was made and what it serves, the outline
 and supplies, the pin order, clocks, resets, port budgets, the through-bus,
 the timing exceptions, and what was not checked. The block comes in two
 speed grades of one layout, 1.41 GHz and 1.6 GHz, with one GDS for both.
-Release 1.2 hands over release 1.1's layout (commit 1bf1910, run r14) as
-changed by ECO 1. Figures of run r14 are release 1.1's, and release 1.2's
-stand beside them where the tables give both.
+Release 1.3 hands over release 1.1's layout (commit 1bf1910, run r14) as
+changed by ECO 1 (release 1.2) and then by ECO 2 in metal alone. Figures of
+run r14 are release 1.1's, and those of the later releases stand beside them
+where the tables give them.
 
 Views
 -----
 
-``make JCR_ECO=eco1 views`` writes every view of release 1.2 from the one
-routed database of the ECO'd layout (``build/jcr_eco1/final.odb``) into
-``build/jcr_eco1/views``. Without JCR_ECO, ``make views`` writes release
-1.1's from ``build/jcr/final.odb`` into ``build/jcr/views``. The abstract,
-the timing models of both grades and the pin table committed in
-``handoff/`` are release 1.2's. Every sign-off run of the ECO
-configurations (jcr_eco1 at 1.41 GHz, jcr_1600_eco1 at 1.6 GHz) proves them
-equal to the ones just built. The base configurations (jcr, jcr_1600) still
-judge release 1.1's rebuilt layout but no longer compare the committed
-views, because one set of views cannot match both layouts. The GDS,
-netlist, SPEF and SDCs are not committed.
+``make JCR_ECO=eco2 views`` writes every view of release 1.3 from the one
+routed database of ECO 2's layout (``build/jcr_eco2/final.odb``) into
+``build/jcr_eco2/views``. ``make JCR_ECO=eco1 views`` writes release 1.2's
+into ``build/jcr_eco1/views``, and ``make views`` release 1.1's into
+``build/jcr/views``. The abstract, the timing models of both grades and the
+pin table committed in ``handoff/`` are release 1.3's. Every sign-off run of
+ECO 2's configurations (jcr_eco2 at 1.41 GHz, jcr_1600_eco2 at 1.6 GHz)
+proves them equal to the ones just built. The configurations of release 1.1
+(jcr, jcr_1600) and release 1.2 (jcr_eco1, jcr_1600_eco1) still judge their
+own rebuilt layouts but no longer compare the committed views, because one
+set of views cannot match several layouts. The GDS, netlist, SPEF and SDCs
+are not committed.
 
 =================================== ============================ ===========================================
 file                                view                         serves
@@ -106,6 +108,24 @@ register file and the estimator (specification, Spare cells). Their inputs,
 the spare flops' clocks included, are tied low, and the spare flops stay off
 the clock trees and the scan chains. A later functional change can use them in the metal and
 via layers alone, so that release 1.2's base layers, outline and pins stay.
+
+Release 1.3
+-----------
+
+ECO 2 adds CTRL bit 2, KEEP_BAD_ROWS, which is 0 after a core reset. At 0
+the block behaves as release 1.2. At 1 a group that read a bad row leaves
+valid as in release 1.1, and a lane parity error does not block
+calibration (interface specification, CTRL). No port, pin or address
+changes, and the outline, the pin order, the port budgets and the exceptions
+are release 1.1's. The sign-off holds ECO 2's layout to release 1.2's
+rebuilt one in its base layers, ports, pins, pin order, outline and clock
+tree, and in every mask from V5 up, so ``handoff/pins.csv`` is unchanged.
+The change uses ten spare cells, and its wires lie on M1 to M5.
+
+The spare flop that holds the bit joins scan chain 1 right after EST_EN's
+register, so chain 1 grows to 1,232 flops. Scan patterns must be generated
+from release 1.3's routed netlist and scan chain list. 674 spare cells are
+left for a later change (specification, ECO 2 in metal).
 
 Outline and supplies
 --------------------

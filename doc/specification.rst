@@ -26,6 +26,11 @@ applies to a copy of the RTL (``make JCR_ECO=eco1`` builds in a folder of its
 own) and a script on the routed database. Where ECO 1 changes the function,
 this document gives release 1.1's behaviour first and then the change.
 
+Release 1.3 is ECO 2, made in metal alone on release 1.2's layout. A control
+bit, CTRL.KEEP_BAD_ROWS, lets software choose release 1.1's behaviour for
+groups that read a bad row (section ECO 2). Its patches follow ECO 1's in
+the copy (``make JCR_ECO=eco2``).
+
 Numbers and names
 -----------------
 
@@ -117,6 +122,8 @@ all four lanes, at edge 10 like any other group. Every other group leaves
 bit for bit as in release 1.1, and the latency stays 10 cycles at four
 samples a cycle. A dropped group is not a gap in the input, so the window
 does not refill after it, and the next group is valid if its own rows pass.
+In release 1.3 a group is dropped so only while CTRL.KEEP_BAD_ROWS is clear
+(section ECO 2).
 
 A flag ``rows_good``, high when no lane's parity flag is set, follows the
 group from the check to the output registers:
@@ -222,7 +229,8 @@ only, and a mismatch sets the lane's sticky parity-error flag
 (STATUS.LANE_PARITY_ERROR). In release 1.1 the row is used as read, and the
 check only reports. ECO 1 drops the group instead (see Group validity), and
 the error also sets STATUS.CAL_BLOCKED (see Update pass). The lane's flag
-is set as before.
+is set as before. With KEEP_BAD_ROWS set (ECO 2) the row is used as read
+again, as in release 1.1.
 
 Multiplier lanes
 ~~~~~~~~~~~~~~~~
@@ -461,7 +469,8 @@ skip the dropped groups' records. The block is needed because a row that is
 bad in one bank only never reaches the engine. Its groups are dropped, so
 both passes skip their records and the round ends clean. The banks then stay
 different, and every second swap brings the bad row back and drops its
-groups again.
+groups again. With KEEP_BAD_ROWS set (ECO 2) no group is dropped, so a lane
+parity error does not set CAL_BLOCKED and a round uses the records.
 
 Run control
 ~~~~~~~~~~~
@@ -862,7 +871,48 @@ core reset, its complement, the reset's complement, write data bit 1 and
 EST_EN), the read mux's hold term at read_data[2], and ECO 1's rows_good_6.
 The script checks each of these structures and stops if one differs.
 
-ECO2_TABLE_PLACEHOLDER
+Ten spares of three clusters are used, each within 47 um of what it joins
+(the distance to the drivers of its inputs and the loads of its output):
+
+============================ ====================== =========================================
+function                     spare                  joins
+============================ ====================== =========================================
+KEEP_BAD_ROWS register       SDFHx1, cluster 32     EST_EN's clock leaf, 3.6 um
+next state                   NAND2x1 and AOI22xp5,  EST_EN's AO32 inputs and write data bit 2,
+                             cluster 32             up to 17 um
+the bit for the row check    INVx2, cluster 32      up to 46 um
+read-back                    NOR2x1, NAND2x1 and    read_data[2]'s AO32, access_pending and
+                             OAI22xp5, cluster 53   access_write copies, up to 47 um
+address decode's far copy    BUFx4, cluster 32      the CTRL decode, 47 um to the OAI22
+row check                    NOR2x1 and INVx2,      rows_good_6 and its AND4, up to 42 um
+                             cluster 39
+============================ ====================== =========================================
+
+The read mux is the slowest path into read_data[2], so the read-back does
+not join it. It goes into the register's hold term, which becomes
+(access_pending and a read and KEEP_BAD_ROWS and CTRL addressed) or (not
+access_pending and read_data[2]), with the late CTRL decode passing one gate
+(an OAI22). The row check is rows_good_6's old D or KEEP_BAD_ROWS, as a NOR2
+and an inverter, because the OR2 of the cluster beside rows_good_6 has its
+output under other wires. The spare flop goes on EST_EN's scan chain, one
+of the six shortest clk_core chains, right after EST_EN, so the chains hold
+1,231 or 1,232 flops as before (design review K4). No hop buffer is needed,
+because EST_EN, the spare flop and the next flop on the chain (TONE_FREQ
+bit 4) sit on one clock leaf within 6 um.
+
+Only the nets whose pins change are routed again, 27 in all: 17 of release
+1.2 and 10 new ones. Those of release 1.2 are the three clusters' tie nets,
+the clock leaf and scan enable at EST_EN, the scan hop, EST_EN's select,
+reset and write data inputs, read_data[2]'s output and hold term, the
+copies of access_pending and access_write, the CTRL decode and rows_good_6's
+D. They are routed in a session of their own in which
+every other wire is fixed, so no other net moves. The change uses M1 to M5
+and the vias V1 to V4, and every mask from V5 up is unchanged. On M2 to M4
+alone rows_good_6's D pin could not be reached, and M1 is needed where the
+new nets enter pins beside the tie nets in the crowded clusters. The
+spares' own outputs were left open in release 1.2, so other wires may cover
+them; the script passes over a spare whose output has no free M2 track
+above it.
 
 Budgets
 -------
@@ -921,4 +971,6 @@ in tests/cases/. The self-checking testbench is written from this
 specification and the interface specification. Its runs and what each
 covers are listed in the testbench's plan and in the design review record.
 Release 1.2 is verified with the patched copy of the RTL, the testbench and
-the model, with ECO 1's own runs named in the design review record.
+the model, with ECO 1's own runs named in the design review record, and
+release 1.3 with ECO 2's copy, whose testbench holds ECO 1's runs with the
+bit at 0 and ECO 2's cases after them.

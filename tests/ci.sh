@@ -50,7 +50,7 @@ collect() {
     wait
     local name status seconds
     for name in "${background[@]}"; do
-        echo "=== $name (background): $(head -n 1 "build/ci/$name.out" 2>/dev/null)"
+        echo "=== $name: ran in the background, log build/ci/$name.out"
         tail -n 40 "build/ci/$name.out" 2>/dev/null
         if [ -f "build/ci/$name.status" ] && read -r status seconds <"build/ci/$name.status" && [ "$status" = 0 ]; then
             passed=$((passed + 1))

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Placement picture of an ECO: the base's cells in grey, the change's cells and the spare cells marked."""
+"""Placement picture of an ECO: the base's cells in grey, the change's cells and the spare cells marked. With
+--used-spares the list holds the spare cells that a metal-only change uses, which are marked as the change's,
+and the other spare cells of the DEF as spares."""
 import argparse
 import sys
 from pathlib import Path
@@ -17,7 +19,9 @@ SPARE = (20, 90, 210)
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the ECO's routed DEF")
-    parser.add_argument("cells", help="the ECO stage's list of added cells (reports/eco_change.cells.txt)")
+    parser.add_argument("cells", help="the ECO stage's list of added cells (reports/eco_change.cells.txt), or of used "
+                        "spare cells (reports/eco_change.spares.txt) with --used-spares")
+    parser.add_argument("--used-spares", action="store_true", help="the list holds the spare cells that the change uses")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     args = parser.parse_args()
@@ -27,12 +31,21 @@ def main():
         if line.startswith("#") or not line.strip():
             continue
         name = line.split()[0]
-        added[name.replace("\\", "")] = SPARE if name.startswith("spare_") else CHANGE
+        added[name.replace("\\", "")] = SPARE if name.startswith("spare_") and not args.used_spares else CHANGE
     if not any(colour == CHANGE for colour in added.values()):
         unit_picture.fail(f"{args.cells} lists no cells of the change")
 
     sizes = unit_picture.read_lefs(unit_picture.setup_lefs())
     die, cells, macros = unit_picture.read_def(args.def_file, sizes)
+    if args.used_spares:
+        listed = set(added)
+        for name, _ in cells:
+            plain = name.replace("\\", "")
+            if plain.startswith("spare_") and plain not in added:
+                added[plain] = SPARE
+        listed_found = {name.replace("\\", "") for name, _ in cells} & listed
+        if listed_found != listed:
+            unit_picture.fail(f"{len(listed - listed_found)} listed cells are not in the DEF")
     found = {name.replace("\\", "") for name, _ in cells} & set(added)
     if found != set(added):
         missing = sorted(set(added) - found)
@@ -72,7 +85,8 @@ def main():
     framed[margin:margin + height, margin:margin + image.shape[1]] = image
     unit_picture.write_png(args.output, np.round(framed).astype(np.uint8))
     change = sum(colour == CHANGE for colour in added.values())
-    print(f"{args.output}: {change} change cells, {len(added) - change} spare cells")
+    what = "used spare cells" if args.used_spares else "change cells"
+    print(f"{args.output}: {change} {what}, {len(added) - change} other spare cells")
 
 
 if __name__ == "__main__":
