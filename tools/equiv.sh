@@ -73,6 +73,20 @@ awk -v port="$scan_outputs" '
     END { if (removed != 2) exit 1 }
 ' "$netlist" >"$work/in/net.v" || { echo "FAIL equivalence: $scan_outputs not found in the ports of $netlist"; exit 1; }
 
+# A metal-only ECO's spare flops take the names of the RTL registers that they hold, which the ECO stage
+# records, so that eqcheck pairs them by name. A name changes no function.
+registers=$build/reports/eco_change.registers.txt
+if [ -f "$registers" ]; then
+    while read -r spare register; do
+        case $spare in \#*|"") continue ;; esac
+        count=$(grep -c "^ [A-Za-z0-9_]* $spare (" "$work/in/net.v" || true)
+        [ "$count" = 1 ] || { echo "FAIL equivalence: spare $spare found $count times in the netlist"; exit 1; }
+        sed -i "s|^\( [A-Za-z0-9_]*\) $spare (|\1 \\\\$register  (|" "$work/in/net.v"
+        grep -qF " \\$register  (" "$work/in/net.v" || { echo "FAIL equivalence: $spare not renamed"; exit 1; }
+        echo "spare $spare holds $register"
+    done <"$registers"
+fi
+
 # Known fault: the output buffer of corr_data[0] turned into an inverter
 if [ -n "$broken" ]; then
     line=$(grep -n -B1 '^ *\.Y(corr_data\[0\]));$' "$work/in/net.v" | head -n 1 | cut -d- -f1)
