@@ -230,6 +230,7 @@ expect {[is_copy $not_enable $enable 1]} "AO32 B2 is not the complement of A1"
 # not ((enable and not data) or (not enable and not keep)), where data = write bit 2 out of reset.
 lassign [eco_center $est_enable] x y
 set keep [spare SDFHx1 $x $y]
+set ::eco_registers [list [list [$keep getName] {u_apb/keep_bad_rows$_DFFE_PP_}]]
 set keep_n [spare_output $keep QN keep_bad_rows_n]
 eco_connect $keep CLK [eco_pin_net $est_enable CLK]
 

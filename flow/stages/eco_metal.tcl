@@ -72,6 +72,14 @@ foreach inst $::eco_used_spares {
 }
 close $record
 
+# The RTL register that each used spare flop holds, by the synthesized netlist's name
+set record [open $build_dir/reports/eco_change.registers.txt w]
+puts $record "# spare register"
+foreach entry $::eco_registers {
+    puts $record [join $entry " "]
+}
+close $record
+
 set chains [open $build_dir/scan_chains.txt w]
 puts $chains "# chain position instance clock, written by the scan stitch, ECO 1 and ECO 2"
 set previous {}

@@ -13,7 +13,9 @@ handed to chip integration as a hard macro. It comes in two speed grades of
 one layout: clk_core at 1.41 GHz (709.2 ps, release 1.0) and at 1.6 GHz
 (625 ps, release 1.1). Release 1.2 is ECO 1 on that layout: a group whose
 coefficient row fails parity in any lane now leaves invalid, and spare
-cells are seeded for later metal-only changes.
+cells are seeded for later metal-only changes. Release 1.3 is ECO 2, made in
+metal alone on those spare cells: a control bit, CTRL.KEEP_BAD_ROWS, lets
+software keep such groups as release 1.1 did.
 
 ![Routed layout](doc/layout.png)
 
@@ -182,7 +184,9 @@ made by the flow.
     make views        # hand-off views from the routed database
     make views-check  # the hand-off SDCs and timing models against the routed netlist, both grades
     make JCR_ECO=eco1 flow views  # ECO 1 on release 1.1's routed database, and its views
-    make signoff      # rebuild both layouts, run the whole sign-off of all four configurations and the own checks
+    make JCR_ECO=eco2 flow views  # ECO 2 on ECO 1's routed database, in metal alone, and its views
+    make signoff      # rebuild the layouts, the whole sign-off of ECO 2's two configurations and the own checks on its layout
+    make signoff-previous  # the whole sign-off of release 1.1's and ECO 1's configurations and the own checks on their layouts
 
 `make ci` runs the model's tests, the sign-off function checks (lock,
 design, bench, coverage, mutants), the divider-phase and four-state reset
@@ -190,19 +194,24 @@ simulations, the copy assertions' bad case, the flow at full size through
 detailed routing, the ECO stage and the GDS merge, the route check, the
 clock figures, the SLVT share, the equivalence of the routed netlist with
 the RTL, the early sign-off on the placed design in both grades, and the
-floorplan, pin-order, scan and scan-shift checks; then ECO 1: the patched
-model's tests, the patched bench, the ECO stage on the layout just routed,
-its route check, its equivalence with the patched RTL and the frozen check.
+floorplan, pin-order, scan and scan-shift checks. Then ECO 1: its patched
+model's tests, its stage on the layout just routed, as far as its routed
+database, and its equivalence with its patched RTL. Then ECO 2: its patched
+model's tests, its patched bench (which holds ECO 1's tests), its
+metal-only stage on ECO 1's database, its route check, its equivalence and
+its frozen check. The simulations and the early sign-off runs go in the
+background beside the flow (logs in `build/ci/`). ECO 1's route and frozen
+checks run in `make signoff-previous`.
 
 ## Views
 
 `make views` writes into `build/jcr/views` (`build/jcr_eco1/views` with
-`JCR_ECO=eco1`) the abstract LEF, the SPEF at SS
+`JCR_ECO=eco1`, `build/jcr_eco2/views` with `JCR_ECO=eco2`) the abstract LEF, the SPEF at SS
 and FF, the routed netlist, the pin table, and for each grade (1410, 1600)
 a timing model at SS and FF (`jcr_1600_SS.lib`) and a stand-alone SDC for
 each mode and corner (`jcr_1600_func_SS.sdc`). The GDS is
 `build/jcr/final.gds`, one for both grades. The LEF, the four timing models
-and the pin table are committed in `handoff/`, from ECO 1's layout.
+and the pin table are committed in `handoff/`, from ECO 2's layout.
 `doc/integration.rst` gives what each view serves, the pin order, clocks,
 resets, port budgets and the exception list.
 
@@ -218,8 +227,8 @@ resets, port budgets and the exception list.
 | `constraints/` | the SDC of each mode (func, shift), one body for both grades, and the flow's SDC |
 | `flow/` | the layout flow: block settings, floorplan, stages, scan scripts |
 | `tools/` | everything that names the team's tools (see `tools/README.rst`) |
-| `eco/` | ECO 1's patches of the RTL, testbench, reference model and Python model, and the copy's design description |
-| `signoff/` | the sign-off configurations of each grade for release 1.1's layout and ECO 1's, their common parts, the locked limits and the pending list |
+| `eco/` | each ECO's patches of the RTL, testbench, reference model and Python model, with its test list (`eco1/`, `eco2/`), and the copy's design description |
+| `signoff/` | the sign-off configurations of each grade for release 1.1's layout, ECO 1's and ECO 2's, their common parts, the locked limits and the pending list |
 | `handoff/` | the committed hand-off views: abstract LEF, timing models, pin table |
 | `doc/` | the specification, the interface, the integration notes and the design review record |
 | `runs/` | the run table, the run records and excerpts of sign-off reports |
