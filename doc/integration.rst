@@ -141,14 +141,14 @@ gave the block 1.93% of it and the chip the remaining 1.07%, and both
 grades keep that split. The M8 straps now repeat every 5.4 um, under the
 unchanged M9 pins.
 
-============================== =============== =============== =============== ===============
-figure                         1.41 GHz, r14   1.6 GHz, r14    1.41 GHz,       1.6 GHz,
-                                                               release 1.2     release 1.2
-============================== =============== =============== =============== ===============
-power on the workload          140.6 mW        159.3 mW        140.7 mW        159.3 mW
-block's own drop, worse rail   1.33%           1.51% (10.5 mV) 1.33%           1.51% (10.5 mV)
-block's share                  1.93%           1.93%           1.93%           1.93%
-============================== =============== =============== =============== ===============
+============================== =============== =============== =============== =============== =============== ===============
+figure                         1.41 GHz, r14   1.6 GHz, r14    1.41 GHz,       1.6 GHz,        1.41 GHz,       1.6 GHz,
+                                                               release 1.2     release 1.2     release 1.3     release 1.3
+============================== =============== =============== =============== =============== =============== ===============
+power on the workload          140.6 mW        159.3 mW        140.7 mW        159.3 mW        140.7 mW        159.3 mW
+block's own drop, worse rail   1.33%           1.51% (10.5 mV) 1.33%           1.51% (10.5 mV) 1.33%           1.51% (10.5 mV)
+block's share                  1.93%           1.93%           1.93%           1.93%           1.93%           1.93%
+============================== =============== =============== =============== =============== =============== ===============
 
 At either grade the chip must deliver the supply to the block's M9 pins
 within 1.07% of it.
@@ -206,19 +206,20 @@ other. clk_core runs at 709.2 ps in the 1.41 GHz grade and 625.0 ps in the
 itself, so no divided clock crosses the boundary. In scan shift both clocks
 run at 5 ns in either grade.
 
-========== =============== =============== =============== ===============
-clock      at SS, r14      at FF, r14      at SS,          at FF,
-                                           release 1.2     release 1.2
-========== =============== =============== =============== ===============
-clk_core   289 ps          168 ps          289 ps          168 ps
-pclk       78 ps           48 ps           78 ps           48 ps
-========== =============== =============== =============== ===============
+========== =============== =============== =============== =============== =============== ===============
+clock      at SS, r14      at FF, r14      at SS,          at FF,          at SS,          at FF,
+                                           release 1.2     release 1.2     release 1.3     release 1.3
+========== =============== =============== =============== =============== =============== ===============
+clk_core   289 ps          168 ps          289 ps          168 ps          289 ps          168 ps
+pclk       78 ps           48 ps           78 ps           48 ps           78 ps           48 ps
+========== =============== =============== =============== =============== =============== ===============
 
 These are the sign-off's mean arrivals at the registers in the functional
 mode, the same in both grades. The port registers sit within 11.0 ps of
-that mean in run r14 and 11.0 ps in release 1.2 (run r15), against 35.5 ps allowed at
-1.41 GHz and 31.25 ps at 1.6 GHz. The skew at crossing registers is 20.9 ps
-in run r14 and 22.5 ps in release 1.2. The hand-off SDCs' headers give the
+that mean in run r14, in release 1.2 (run r15) and in release 1.3 (run r17),
+against 35.5 ps allowed at 1.41 GHz and 31.25 ps at 1.6 GHz. The skew at
+crossing registers is 20.9 ps in run r14 and 22.5 ps in releases 1.2 and
+1.3. The hand-off SDCs' headers give the
 late and early arrival of the register that each corner's budgets count
 from.
 

@@ -2,9 +2,9 @@ Runs
 ====
 
 From run r11 on, WNS is at 625 ps (the 1.6 GHz grade), and r11 and r14 give
-the sign-off's own figures. r15 and r16 give the ECO stage's figures on
-release 1.1's routed layout; that stage routes only the changed nets, so it
-has no overflow figure.
+the sign-off's own figures. r15 and r16 give ECO 1's stage's figures on
+release 1.1's routed layout, and r17 ECO 2's on ECO 1's; those stages route
+only the changed nets, so they have no overflow figure.
 
 One row per run that decided something. Figures are the flow's own, at SS
 with ideal clocks until the clock tree is built and at the worse of SS and
@@ -36,4 +36,6 @@ r15   e6dd807, ECO 1    SIGNOFF PASS   +12.8    0       +13.6   (ECO)      0    
       on r14's layout   both grades
 r16   b6c4b70, ECO 1    SIGNOFF PASS,  +12.8    0       +13.6   (ECO)      0                  r16-release-1.2-bars.rst
                         release bars
+r17   3d25bcf, ECO 2    SIGNOFF PASS   +7.6     0       +13.6   (ECO)      0                  r17-release-1.3.rst
+      on r16's layout   both grades
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

@@ -59,6 +59,26 @@ jcr_1600_eco1,setup_slack_ns,0.023472
 jcr_1600_eco1,synth_cells,49645
 jcr_1600_eco1,timed_endpoints,38524
 jcr_1600_eco1,wire_length_um,597684
+jcr_1600_eco2,bench_cycles,6909
+jcr_1600_eco2,bench_latency_cycles,10
+jcr_1600_eco2,bench_workload_cycles,3066
+jcr_1600_eco2,bench_workload_end_ns,4830
+jcr_1600_eco2,bench_workload_samples,12264
+jcr_1600_eco2,bench_workload_start_ns,2638
+jcr_1600_eco2,cell_area_um2,8890.07
+jcr_1600_eco2,core_area_um2,39295.3
+jcr_1600_eco2,die_area_um2,40209
+jcr_1600_eco2,excepted_endpoints,292
+jcr_1600_eco2,exceptions,11
+jcr_1600_eco2,hold_slack_ns,0.012936
+jcr_1600_eco2,max_delays_ns,15.7092
+jcr_1600_eco2,period_ns,0.625
+jcr_1600_eco2,power_mw,159.309
+jcr_1600_eco2,samples_per_cycle,4
+jcr_1600_eco2,setup_slack_ns,0.022741
+jcr_1600_eco2,synth_cells,49445
+jcr_1600_eco2,timed_endpoints,38528
+jcr_1600_eco2,wire_length_um,597971
 jcr_eco1,bench_cycles,6909
 jcr_eco1,bench_latency_cycles,10
 jcr_eco1,bench_workload_cycles,3066
@@ -79,3 +99,23 @@ jcr_eco1,setup_slack_ns,0.045803
 jcr_eco1,synth_cells,49645
 jcr_eco1,timed_endpoints,38524
 jcr_eco1,wire_length_um,597684
+jcr_eco2,bench_cycles,6909
+jcr_eco2,bench_latency_cycles,10
+jcr_eco2,bench_workload_cycles,3066
+jcr_eco2,bench_workload_end_ns,4830
+jcr_eco2,bench_workload_samples,12264
+jcr_eco2,bench_workload_start_ns,2638
+jcr_eco2,cell_area_um2,8890.07
+jcr_eco2,core_area_um2,39295.3
+jcr_eco2,die_area_um2,40209
+jcr_eco2,excepted_endpoints,292
+jcr_eco2,exceptions,11
+jcr_eco2,hold_slack_ns,0.012936
+jcr_eco2,max_delays_ns,15.7092
+jcr_eco2,period_ns,0.7092
+jcr_eco2,power_mw,140.663
+jcr_eco2,samples_per_cycle,4
+jcr_eco2,setup_slack_ns,0.04348
+jcr_eco2,synth_cells,49445
+jcr_eco2,timed_endpoints,38528
+jcr_eco2,wire_length_um,597971

@@ -29,31 +29,32 @@ placement in `runs/r15-eco1.png`.
 
 ## Targets
 
-Figures of run r16, the release 1.2 sign-off of ECO 1's layout (a clean
-clone of commit b6c4b70) in both grades, each from its configuration's
-report; they equal run r15's (commit e6dd807), which first recorded them.
-Release 1.1's figures (run r14, the same base layout) are in
+Figures of run r17, the release 1.3 sign-off of ECO 2's layout (a clean
+clone of commit 3d25bcf) in both grades, each from its configuration's
+report. Release 1.2's figures (runs r15 and r16, ECO 1's layout) are in
+`runs/r16-release-1.2-bars.rst`, release 1.1's (run r14) in
 `runs/r14-release-1.1.rst`.
 
 | target | limit | 1.41 GHz | 1.6 GHz | run |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | 4.0 | r16 (testbench workload) |
-| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r16 |
-| setup slack, func | 0 at SS and FF | +45.8 ps SS, +188.5 ps FF | +23.5 ps SS, +104.3 ps FF | r16 |
-| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | r16 |
-| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | r16 |
-| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r16 |
-| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r16 |
-| power on the workload | | 140.7 mW | 159.3 mW | r16 |
-| SLVT share | at most 25% of cells | 0% | 0% | r16 (own check) |
-| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r16 |
-| release 1.1's cells moved, resized or removed | 0 (ECO goal) | 0, 0, 0 | 0, 0, 0 | r16 (frozen check) |
-| cells added | at most 723 (ECO goal: the change's 39 and 57 spare clusters of 12) | 723 | 723 | r16 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r16 |
-| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r16 (patched bench) |
-| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | r16 (patched bench) |
-| synthesized cells | at most 96,000 | 49,645 (patched RTL) | 49,645 | r16 |
-| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, the change's 39, 684 spares) | same | r16 |
+| throughput | 4 samples per cycle | 4.0 | 4.0 | r17 (testbench workload) |
+| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r17 |
+| setup slack, func | 0 at SS and FF | +43.5 ps SS, +188.3 ps FF | +22.7 ps SS, +104.1 ps FF | r17 |
+| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | r17 |
+| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | r17 |
+| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r17 |
+| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r17 |
+| power on the workload | | 140.7 mW | 159.3 mW | r17 |
+| SLVT share | at most 25% of cells | 0% | 0% | r17 (own check) |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r17 |
+| cells added, moved, resized or removed | 0 (ECO 2 goals: metal only) | 0, 0, 0, 0 | 0, 0, 0, 0 | r17 (frozen check) |
+| nets routed again | at most 27 (ECO 2 goal: the plan's count) | 27 | 27 | r17 |
+| masks held | V5 and up (ECO 2 plan) | 0 changes on V5 to V9, M6 to M9 and Pad | same | r17 (frozen check) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r17 |
+| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r17 (patched bench) |
+| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | r17 (patched bench) |
+| synthesized cells | at most 96,000 | 49,445 (patched RTL) | 49,445 | r17 |
+| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, ECO 1's 39, 684 spares, 10 of them used by ECO 2) | same | r17 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
@@ -61,30 +62,33 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 
 Closed:
 
-- Release 1.2 is ECO 1 on release 1.1's routed database, with release 1.1's
-  RTL, constraints and flow unchanged, so that make rebuilds that database
-  exactly. The change is a patch in `eco/` that make applies to a copy
-  (`make JCR_ECO=eco1`), and the ECO is a script on the routed database
-  (`flow/stages/eco_change.tcl`, `flow/jcr/eco1.tcl`,
-  `flow/jcr/spare_cells.tcl`). A clean clone gave **SIGNOFF PASS** in the
-  whole sign-off of all four configurations, `signoff/jcr.toml` and
-  `signoff/jcr_1600.toml` (release 1.1's layout) and `signoff/jcr_eco1.toml`
-  and `signoff/jcr_1600_eco1.toml` (ECO 1's), and the project's own checks
-  passed on both layouts (run r15, and again from one commit in run r16).
-  `signoff run --release` gave **SIGNOFF PASS** for both ECO
-  configurations, one after the other, each in its own output folder
-  (run r16, clean clone of b6c4b70). Run r15's release runs, side by side,
-  had been ended for memory; sign-off runs now go one at a time.
-- Release 1.1 is commit 1bf1910 with its views (run r14), both grades on one
-  layout; release 1.0 is commit 9d9bd41 (run r10), signed off at 1.41 GHz.
+- Release 1.3 is ECO 2, made in metal alone on release 1.2's routed
+  database: CTRL bit 2, KEEP_BAD_ROWS, lets software keep groups that read
+  a bad row, as release 1.1 did. It uses ten spare cells of release 1.2, adds,
+  moves, resizes and removes no cell, routes only the 27 nets whose pins
+  changed, on M1 to M5, and leaves every mask from V5 up unchanged. Its
+  patches stand in `eco/eco2/` after ECO 1's in `eco/eco1/`, and its stage is
+  `flow/stages/eco_metal.tcl` and `flow/stages/eco_metal_route.tcl` with
+  `flow/jcr/eco2.tcl`. A clean clone gave **SIGNOFF PASS** in the whole
+  sign-off of `signoff/jcr_eco2.toml` (1.41 GHz) and
+  `signoff/jcr_1600_eco2.toml` (1.6 GHz), 30 checks each, frozen and goals
+  among them, and the project's own checks passed on ECO 2's layout (run
+  r17, `make signoff`). The release bars and the sign-off runs of the
+  second target (`make signoff-previous`) were under way at this commit.
+- Release 1.2 is commit b6c4b70 with its views (run r16), ECO 1 on release
+  1.1's layout. Release 1.1 is commit 1bf1910 with its views (run r14),
+  both grades on one layout; release 1.0 is commit 9d9bd41 (run r10),
+  signed off at 1.41 GHz.
 - The pin order is designed for chip integration and checked in every
   build; the pin rows of `handoff/pins.csv` are unchanged since release 1.0.
-- The committed hand-off views are ECO 1's layout's, and the ECO
-  configurations prove them current (design review E4).
+- The committed hand-off views are ECO 2's layout's, and ECO 2's
+  configurations prove them current.
 - `signoff/pending` is empty.
-- CI (`.ci/run`) passed when commit b6c4b70 landed (944 s), and on a fresh
-  clone of f56a444 (run r16's records) with an empty HOME: 23 steps passed,
-  0 failed, in 32 minutes on this machine.
+- CI (`.ci/run`) on a fresh clone of commit af25c7f with an empty HOME: 27
+  steps passed, 0 failed, in 24 minutes (1,443 s) on this machine, with a
+  clean-clone flow running on other cores beside it. The simulations and
+  the early sign-off runs go in the background beside the flow (design
+  review K5).
 
 Open, or resting on estimates:
 
@@ -103,7 +107,17 @@ Open, or resting on estimates:
   asserted); `tb/README.rst` gives why no check at the ports catches it from
   a known start.
 - The spare cells are untested by scan (inputs tied, flops off the chains
-  and clocks), so a defect in one shows only when a change uses it.
+  and clocks), so a defect in one shows only when a change uses it. ECO 2's
+  used spare flop is on chain 1 and its shift passes; its gates are tested
+  only by the functional bench on the netlist.
+- ECO 2's script passes over a spare whose output has every M2 track above
+  it taken by other wires. The test is the script's own estimate of pin
+  access; the router remains the judge, and it stopped once (DRT-0073) on
+  such a spare before the test was added.
+- ECO 2's equivalence job names the used spare flop after the RTL register
+  that it holds, in its copy of the netlist (`tools/equiv.sh`), because
+  eqcheck found no partner for it by behaviour in 1,200 s. The sign-off's
+  own equivalence check proved the netlist without that help.
 - The multiplier lanes' bias constant is worked out for TAPS = 12, which
   the frozen outline and pins fix; another TAPS would need it worked out
   again.
@@ -124,6 +138,18 @@ Open, or resting on estimates:
 - The placement is guided into the lane channels without regions
   (`flow/jcr/place_guide.tcl`, run r13); nothing holds a cell there after
   the second global placement.
+
+## Release 1.3
+
+Release 1.3 is ECO 2 (design review K1 to K5 in `doc/design_review.rst`).
+With CTRL.KEEP_BAD_ROWS at 0, its reset value, the block behaves as release
+1.2; at 1 a group that read a bad row leaves valid as in release 1.1, its
+record is used and CAL_BLOCKED is not set by it. The bit acts once per
+group, at rows_good_6, so a group's lanes, record and CAL_BLOCKED always
+agree; the specification (ECO 2) gives the window of a write in clk_core
+cycles. The record is `runs/r17-release-1.3.rst`, with the placement
+picture of the used spares in `runs/r17-eco2.png` and the verdict lines in
+`runs/excerpts/r17-*.txt`.
 
 ## Release 1.2
 
