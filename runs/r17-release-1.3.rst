@@ -61,6 +61,9 @@ added, moved, resized and removed 0, nets routed again 27 of at most 27),
 rebuilt (6 of 6) and equiv among them; antenna, levels, faults and record
 had nothing to judge (the record check wrote the 20 figures of each into
 ``runs/signoff.csv``). The verdict lines are in ``excerpts/r17-*.txt``.
+Coverage was 99.4% of lines and 98.1% of branches, and the mutant draw
+caught 93% and 95%; it hit none of ECO 2's lines and left ECO 1's three
+survivors (``tb/README.rst``).
 
 The ECO
 -------

@@ -20,12 +20,13 @@ software keep such groups as release 1.1 did.
 ![Routed layout](doc/layout.png)
 
 The routed block of run r14 (commit 1bf1910, release 1.1's layout, which
-ECO 1 keeps cell for cell), signal layers M2 to M7: four
+ECO 1 and ECO 2 keep cell for cell), signal layers M2 to M7: four
 lane columns, each with its bank A macros on the west and bank B on the east
 of a channel that holds the lane's multipliers, and the centre column with
 the four capture macros above the calibration engine. The placement by unit
-is in `doc/placement.png`, and ECO 1's cells and spare cells over the
-placement in `runs/r15-eco1.png`.
+is in `doc/placement.png`, ECO 1's cells and spare cells over the
+placement in `runs/r15-eco1.png`, and the ten spare cells that ECO 2 uses
+in `runs/r17-eco2.png`.
 
 ## Targets
 
