@@ -38,9 +38,8 @@ whose inputs are unchanged since release 1.2), ran split in two to save
 time: its own checks on both layouts, the RTL simulations, views-check-bad
 and ECO 1's flow and views beside the ECO 2 sign-off runs, with the router
 on cores 8 to 14, and its sign-off runs (``make signoff-pair`` for each
-layout's two grades) one at a time after the release runs. At the time of
-this commit the release and second-target sign-off runs were still under
-way.
+layout's two grades) one at a time after the release runs. The release
+runs took 24 and 29 minutes.
 
 Verdicts
 --------
@@ -49,9 +48,9 @@ Verdicts
 run                             1.41 GHz         1.6 GHz
 =============================== ================ ================
 ECO 2's layout, --record        SIGNOFF PASS     SIGNOFF PASS
-ECO 2's layout, --release       under way        RESULT_REL2
-release 1.1's layout, whole     under way        RESULT_BASE2
-ECO 1's layout, whole           under way        RESULT_ECO12
+ECO 2's layout, --release       SIGNOFF PASS     SIGNOFF PASS
+release 1.1's layout, whole     under way        under way
+ECO 1's layout, whole           under way        under way
 =============================== ================ ================
 
 ECO 2's configurations passed 30 checks each, frozen (17 of 17 items: base
@@ -61,7 +60,9 @@ added, moved, resized and removed 0, nets routed again 27 of at most 27),
 rebuilt (6 of 6) and equiv among them; antenna, levels, faults and record
 had nothing to judge (the record check wrote the 20 figures of each into
 ``runs/signoff.csv``). The verdict lines are in ``excerpts/r17-*.txt``.
-Coverage was 99.4% of lines and 98.1% of branches, and the mutant draw
+The release runs passed the same checks and the record (22 of 22 items
+against the figures that the first runs wrote), 31 each, with nothing
+pending. Coverage was 99.4% of lines and 98.1% of branches, and the mutant draw
 caught 93% and 95%; it hit none of ECO 2's lines and left ECO 1's three
 survivors (``tb/README.rst``).
 
@@ -219,6 +220,16 @@ grade) and views-check-bad, which fails as it must. The sign-off's clock
 skew is 22.5 ps, as in r16, so the leaf that took the spare flop stays well
 inside the limit. This second pass of ``make signoff`` took 69 minutes,
 and its largest process held 10.5 GB (``/usr/bin/time``).
+
+On release 1.1's and ECO 1's layouts, the second target's checks, all
+passed: the clock figures, the SLVT share (0 of 62,124 and of 62,847
+cells), the floorplan, pin and scan checks with their bad cases (8 passed,
+0 failed on each), the route check (release 1.1: SS setup +13.0 ps, FF hold
++13.6 ps; ECO 1's stage: SS +12.8 ps, FF hold +13.6 ps; 0 DRC, 0 unrouted),
+views-check, the divider-phase and four-state reset simulations, the copy
+assertions' bad case and views-check-bad, which fails as it must. ECO 1's
+DEF and views, rebuilt from ECO 1's own patch folder, are byte for byte
+run r16's.
 
 Not checked
 -----------

@@ -74,8 +74,11 @@ Closed:
   sign-off of `signoff/jcr_eco2.toml` (1.41 GHz) and
   `signoff/jcr_1600_eco2.toml` (1.6 GHz), 30 checks each, frozen and goals
   among them, and the project's own checks passed on ECO 2's layout (run
-  r17, `make signoff`). The release bars and the sign-off runs of the
-  second target (`make signoff-previous`) were under way at this commit.
+  r17, `make signoff`). `signoff run --release` then gave **SIGNOFF PASS**
+  for both ECO 2 configurations, one after the other, each in its own output
+  folder (31 checks each, the record among them). The sign-off runs of the
+  second target (`make signoff-previous`) were under way at this commit;
+  its own checks on release 1.1's and ECO 1's layouts passed.
 - Release 1.2 is commit b6c4b70 with its views (run r16), ECO 1 on release
   1.1's layout. Release 1.1 is commit 1bf1910 with its views (run r14),
   both grades on one layout; release 1.0 is commit 9d9bd41 (run r10),
