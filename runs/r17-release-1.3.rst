@@ -94,7 +94,8 @@ beside rows_good_6, whose open output lies under other nets' M2 wires. The
 script now passes over a spare whose output has no free M2 track above it,
 and the row check is a NOR2 and an inverter of that cluster; in this run no
 spare was passed over. 674 of the 684 spare cells are left, 56 of them
-flops.
+flops. ``r17-eco2.png`` marks the ten used spares in red over the placement,
+with the others in blue (``make JCR_ECO=eco2 pictures``).
 
 The 27 nets routed again, with their wire layers before (ECO 1's layout)
 and after. The vias of each net run between its layers.
