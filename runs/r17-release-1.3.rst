@@ -49,7 +49,7 @@ run                             1.41 GHz         1.6 GHz
 =============================== ================ ================
 ECO 2's layout, --record        SIGNOFF PASS     SIGNOFF PASS
 ECO 2's layout, --release       SIGNOFF PASS     SIGNOFF PASS
-release 1.1's layout, whole     under way        under way
+release 1.1's layout, whole     SIGNOFF PASS     SIGNOFF PASS
 ECO 1's layout, whole           under way        under way
 =============================== ================ ================
 
