@@ -50,8 +50,15 @@ run                             1.41 GHz         1.6 GHz
 ECO 2's layout, --record        SIGNOFF PASS     SIGNOFF PASS
 ECO 2's layout, --release       SIGNOFF PASS     SIGNOFF PASS
 release 1.1's layout, whole     SIGNOFF PASS     SIGNOFF PASS
-ECO 1's layout, whole           under way        under way
+ECO 1's layout, whole           SIGNOFF PASS     SIGNOFF PASS
 =============================== ================ ================
+
+In the second target release 1.1's configurations passed 29 checks each
+and ECO 1's 30 each, the record among them (22 of 22 items against
+the figures on record); frozen, antenna, rebuilt, levels and faults had
+nothing to judge in the base configurations, and antenna, rebuilt, levels
+and faults in ECO 1's, whose [[rebuilt]] entries moved to ECO 2's. The four
+runs took 96 minutes one after the other.
 
 ECO 2's configurations passed 30 checks each, frozen (17 of 17 items: base
 layers, ports, pins, pin order, outline, clock tree with the spare flop

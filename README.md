@@ -76,9 +76,12 @@ Closed:
   among them, and the project's own checks passed on ECO 2's layout (run
   r17, `make signoff`). `signoff run --release` then gave **SIGNOFF PASS**
   for both ECO 2 configurations, one after the other, each in its own output
-  folder (31 checks each, the record among them). The sign-off runs of the
-  second target (`make signoff-previous`) were under way at this commit;
-  its own checks on release 1.1's and ECO 1's layouts passed.
+  folder (31 checks each, the record among them). The second target
+  (`make signoff-previous`, its own checks run beside the ECO 2 sign-off
+  runs) gave **SIGNOFF PASS** for `signoff/jcr.toml`, `signoff/jcr_1600.toml`,
+  `signoff/jcr_eco1.toml` and `signoff/jcr_1600_eco1.toml`, ECO 1's copy now
+  built from its own patch folder, and its own checks passed on release
+  1.1's and ECO 1's layouts, which are byte for byte run r16's.
 - Release 1.2 is commit b6c4b70 with its views (run r16), ECO 1 on release
   1.1's layout. Release 1.1 is commit 1bf1910 with its views (run r14),
   both grades on one layout; release 1.0 is commit 9d9bd41 (run r10),
@@ -151,7 +154,15 @@ With CTRL.KEEP_BAD_ROWS at 0, its reset value, the block behaves as release
 record is used and CAL_BLOCKED is not set by it. The bit acts once per
 group, at rows_good_6, so a group's lanes, record and CAL_BLOCKED always
 agree; the specification (ECO 2) gives the window of a write in clk_core
-cycles. The record is `runs/r17-release-1.3.rst`, with the placement
+cycles.
+
+Release 1.3 is commit 3d25bcf with its views. From a clean clone of it
+beside the locked limits, `make signoff` built release 1.1's layout,
+applied ECO 1 and ECO 2, and ran the whole sign-off of both ECO 2
+configurations with the project's own checks on ECO 2's layout; `signoff
+run --release` gave SIGNOFF PASS for both, one at a time; and the second
+target judged release 1.1's and ECO 1's configurations (all SIGNOFF PASS).
+The record is `runs/r17-release-1.3.rst`, with the placement
 picture of the used spares in `runs/r17-eco2.png` and the verdict lines in
 `runs/excerpts/r17-*.txt`.
 
