@@ -6,20 +6,31 @@ STAGES := flow/stages
 # the RTL, testbench and models. ECO 1 (JCR_ECO=eco1) starts from release 1.1 and takes eco/eco1's patches;
 # ECO 2 (JCR_ECO=eco2) starts from ECO 1's layout and takes eco/eco1's patches, then eco/eco2's. Without
 # JCR_ECO, make builds release 1.1.
+#
+# The compact derivative (JCR_LAYOUT=compact, release 1.4) is a second layout of release 1.3's function: the
+# RTL with eco/eco1's and then eco/eco2's patches, in a copy of its own, built from synthesis in a smaller
+# outline at the 1.41 GHz grade. Release 1.3's layouts are built as before.
 JCR_ECO ?=
 export JCR_ECO
+JCR_LAYOUT ?=
+export JCR_LAYOUT
+ifneq ($(and $(JCR_ECO),$(JCR_LAYOUT)),)
+$(error JCR_ECO and JCR_LAYOUT name different layouts: give one)
+endif
+VARIANT := $(JCR_ECO)$(JCR_LAYOUT)
 ECO_CHAIN_eco1 := eco1
 ECO_CHAIN_eco2 := eco1 eco2
+ECO_CHAIN_compact := eco1 eco2
 ECO_PARENT_eco1 := build/$(DESIGN)
 ECO_PARENT_eco2 := build/$(DESIGN)_eco1
 BASE_BUILD := $(if $(JCR_ECO),$(ECO_PARENT_$(JCR_ECO)),build/$(DESIGN))
-BUILD := build/$(DESIGN)$(if $(JCR_ECO),_$(JCR_ECO))
+BUILD := build/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
 LOGS := $(BUILD)/logs
 SOURCE := $(BUILD)/src
 
 include tools/tools.mk
 
-ifeq ($(JCR_ECO),)
+ifeq ($(VARIANT),)
 RTL := $(sort $(wildcard rtl/*.sv))
 else
 RTL := $(SOURCE)/design.json
@@ -50,21 +61,24 @@ $(LOGS):
 $(BUILD)/synth.v: $(RTL) tools/synth.tcl flow/jcr/setup.tcl $(SDC) | $(LOGS)
 	$(SYNTH_RUN) $(BUILD) > $(LOGS)/synth.log 2>&1
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAGES)/floorplan.tcl flow/jcr/floorplan.tcl $(SETUP) $(SDC)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAGES)/floorplan.tcl flow/jcr/floorplan$(if $(JCR_LAYOUT),_$(JCR_LAYOUT)).tcl \
+    flow/lib/floorplan_outline.tcl flow/lib/floorplan_grid.tcl \
+    $(SETUP) $(SDC)
 	$(PNR_RUN) $(STAGES)/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
 
 # Hook stage: scan flops in place of the plain ones, before any placement
 $(BUILD)/scan_swap.odb: $(BUILD)/floorplan.odb $(STAGES)/scan_swap.tcl flow/lib/scan_swap.tcl
 	$(PNR_RUN) $(STAGES)/scan_swap.tcl > $(LOGS)/scan_swap.log 2>&1
 
-$(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb $(STAGES)/global_place.tcl flow/jcr/place_guide.tcl
+$(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb $(STAGES)/global_place.tcl \
+    flow/jcr/place_guide$(if $(JCR_LAYOUT),_$(JCR_LAYOUT)).tcl
 	$(PNR_RUN) $(STAGES)/global_place.tcl > $(LOGS)/global_place.log 2>&1
 
 # Hook stage: chains stitched by the flops' places from the first global placement
 $(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(STAGES)/scan_stitch.tcl flow/lib/scan_stitch.tcl
 	$(PNR_RUN) $(STAGES)/scan_stitch.tcl > $(LOGS)/scan_stitch.log 2>&1
 
-$(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(STAGES)/place.tcl
+$(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(STAGES)/place.tcl $(if $(JCR_LAYOUT),flow/jcr/spare_cells.tcl flow/lib/eco_place.tcl)
 	$(PNR_RUN) $(STAGES)/place.tcl > $(LOGS)/place.log 2>&1
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAGES)/cts.tcl flow/jcr/clock.tcl
@@ -103,8 +117,8 @@ endif
 
 # Patched copy of the RTL, testbench and models, with the design description that points to it: each ECO's
 # patches in the order of its chain
-ECO_PATCHES := $(foreach eco,$(ECO_CHAIN_$(JCR_ECO)),$(sort $(wildcard eco/$(eco)/*.patch)))
-ECO_TESTS := $(foreach eco,$(ECO_CHAIN_$(JCR_ECO)),eco/$(eco)/bench_tests.txt)
+ECO_PATCHES := $(foreach eco,$(ECO_CHAIN_$(VARIANT)),$(sort $(wildcard eco/$(eco)/*.patch)))
+ECO_TESTS := $(foreach eco,$(ECO_CHAIN_$(VARIANT)),eco/$(eco)/bench_tests.txt)
 
 $(SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/test_model.py design.json eco/design_json.py \
     $(ECO_TESTS)
@@ -126,7 +140,8 @@ eco-model: $(SOURCE)/design.json
 # each corner and an SDC for each mode and corner. Each corner's model is written in a session of its own, because
 # with both corners loaded the fast model gets the slow delays.
 VIEWS := $(BUILD)/views
-VIEW_GRADES := 1410 1600
+# The compact derivative is built and signed off at 1.41 GHz alone.
+VIEW_GRADES := $(if $(JCR_LAYOUT),1410,1410 1600)
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
 VIEW_MODELS := $(foreach grade,$(VIEW_GRADES),$(VIEW_CORNERS:%=$(VIEWS)/jcr_$(grade)_%.lib))
@@ -164,11 +179,13 @@ $(VIEWS)/jcr_%.sdc: $(ARRIVAL)/%.txt $(STAGES)/handoff_sdc.tcl
 	JCR_GRADE=$(call field,1,$*) MODE=$(call field,2,$*) CORNER=$(call field,3,$*) $(TIMER_RUN) \
 	    $(STAGES)/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1
 
-# Copies of the abstract, the timing models and the pin table for handoff/, where they are committed
+# Copies of the abstract, the timing models and the pin table for handoff/ (the compact's in handoff/compact/),
+# where they are committed
+HANDOFF := handoff$(if $(JCR_LAYOUT),/$(JCR_LAYOUT))
 handoff: $(VIEWS)/jcr.lef $(VIEW_MODELS) $(VIEWS)/pins.csv
-	mkdir -p handoff
-	rm -f handoff/jcr_*.lib
-	cp $^ handoff/
+	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/jcr_*.lib
+	cp $^ $(HANDOFF)/
 
 # Port arcs of the routed netlist, and of the timing model read as a cell in the netlist's clocks and loads
 $(MODEL_CHECK)/netlist_%.txt: $(VIEWS)/jcr.v $(VIEW_CORNERS:%=$(VIEWS)/jcr_%.spef) tests/check_timing_model.tcl \
@@ -260,7 +277,8 @@ own-checks: $(BUILD)/final.gds
 	$(MAKE) clock-report CLOCK_STAGE=final
 	python3 tests/check_vt_share.py $(BUILD)/final.def
 ifeq ($(JCR_ECO),)
-	bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt
+	$(if $(JCR_LAYOUT),SCAN_UNCHAINED='spare_*') bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def \
+	    $(BUILD)/place.v $(BUILD)/scan_chains.txt
 else
 	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh build/$(DESIGN)/scan_swap.def $(BUILD)/final.def \
 	    $(BUILD)/final_cells.v $(BUILD)/scan_chains.txt
@@ -336,8 +354,9 @@ equiv: $(BUILD)/final.odb
 	$(EQUIV_RUN) $(BUILD)
 
 # Constraints and taps of the placed design, before routing
+EARLY_CONFIG := $(DESIGN)$(if $(JCR_LAYOUT),_$(JCR_LAYOUT))
 early: $(BUILD)/place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/signoff/$(DESIGN).early
+	$(SIGNOFF) run signoff/$(EARLY_CONFIG).toml --early $(BUILD)/place.def --out build/signoff/$(EARLY_CONFIG).early
 
 ci:
 	bash tests/ci.sh

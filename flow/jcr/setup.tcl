@@ -15,6 +15,22 @@ if {[info exists ::env(JCR_ECO)] && $::env(JCR_ECO) ne ""} {
     set rtl_files [lsort [glob $build_dir/src/rtl/*.sv]]
 }
 
+# The compact derivative (release 1.4, JCR_LAYOUT=compact): release 1.3's function, the RTL with ECO 1's and
+# ECO 2's patches in a copy of its own, laid out from synthesis in a 10% smaller outline and closed at the
+# 1.41 GHz grade, whose period its constraints take unless a grade is given.
+set layout base
+if {[info exists ::env(JCR_LAYOUT)] && $::env(JCR_LAYOUT) ne ""} {
+    if {$::env(JCR_LAYOUT) ne "compact"} {
+        error "unknown layout '$::env(JCR_LAYOUT)': compact"
+    }
+    set layout compact
+    set build_dir build/${design}_compact
+    set rtl_files [lsort [glob $build_dir/src/rtl/*.sv]]
+    if {![info exists ::env(JCR_GRADE)]} {
+        set ::env(JCR_GRADE) 1410
+    }
+}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -71,6 +87,26 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0
 set pin_layers {horizontal M4 vertical M5}
+# M7 straps of the power grid
+set m7_strap_pitch 21.6
+
+# The floorplan script and place guide of the layout, and whether spare cells are seeded in the flow (the
+# compact's) or by an ECO (release 1.1's, by ECO 1)
+set floorplan_script flow/jcr/floorplan.tcl
+set place_guide_script flow/jcr/place_guide.tcl
+set seed_spares 0
+if {$layout eq "compact"} {
+    # Die at most 36,188 um2 at 2:1: 4,940 sites by 490 rows, a die of 268.920 x 134.460 um (36,159 um2). The
+    # starting utilization is reported, not held: the outline follows from the area goal.
+    set core_width 266.760
+    set core_height 132.300
+    set utilization 0.69
+    # M7 straps twice as dense, for the south band's density: the block's own share of the drop is 1.93%
+    set m7_strap_pitch 10.8
+    set floorplan_script flow/jcr/floorplan_compact.tcl
+    set place_guide_script flow/jcr/place_guide_compact.tcl
+    set seed_spares 1
+}
 
 # Routing
 set signal_layers M2-M7

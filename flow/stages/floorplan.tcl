@@ -10,7 +10,7 @@ link_design $top
 read_sdc $flow_sdc
 set_wire_parasitics
 
-source flow/jcr/floorplan.tcl
+source $floorplan_script
 
 check_power_grid -net VDD
 check_power_grid -net VSS

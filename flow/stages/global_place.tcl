@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
 # Units into their columns, then placed again from there
-source flow/jcr/place_guide.tcl
+source $place_guide_script
 global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement

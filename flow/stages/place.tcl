@@ -23,6 +23,24 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spare cells by the specification's rule, in the free sites nearest their grid points, where a layout seeds
+# them itself (the compact's). They are placed FIRM, so later legalization leaves them.
+if {$seed_spares} {
+    source flow/lib/eco_place.tcl
+    # Each cluster's tie cell drives a net of its own, named after it.
+    proc eco_output_net {inst pin} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $net setSigType SIGNAL
+        [$inst findITerm $pin] connect $net
+        return $net
+    }
+    filler_placement $filler_cells
+    eco_setup [lindex $filler_cells end]
+    source flow/jcr/spare_cells.tcl
+    remove_fillers
+    check_placement -verbose
+}
+
 estimate_parasitics -placement
 report_stage place
 save_stage place
