@@ -14,6 +14,15 @@ ASPECT_TOLERANCE = 0.02
 TOP_SIGNAL_LAYER = 7
 CHAINS = 8
 
+# Compact derivative's outline: 10% under release 1.1's die of 283.122 x 142.020 um, twice as wide as tall
+COMPACT_DIE_AREA = 36188.0
+COMPACT_WIDTH_RATIO = (1.99, 2.01)
+COMPACT_MACROS = {"fakeram_256x128": 8, "fakeram7_256x32": 8, "fakeram_256x64": 4}
+COMPACT_ORIENTATIONS = ("N", "FN")
+# A pin edge must face two halos and 3 um of rows for the buffers on its pins, which is the least channel
+# that the compact floorplan script accepts. Its stack channels are planned at 8.126 um.
+CHANNEL_ROWS = 3.0
+
 
 def bus(name, width, first=0):
     return [f"{name}[{bit}]" for bit in range(first, first + width)]
@@ -215,7 +224,8 @@ def read_pin(words):
 # Settings of the flow, read by Tcl itself
 def read_settings(paths):
     script = "".join(f"source {{{path}}}\n" for path in paths)
-    script += "foreach name {utilization aspect signal_layers clock_layers macro_halo} " \
+    script += "foreach name {layout core_width core_height core_margin utilization aspect signal_layers " \
+              "clock_layers macro_halo} " \
               "{ puts \"$name=[set $name]\" }\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
@@ -232,6 +242,9 @@ def component_box(component, masters):
 
 def check_floorplan(report, design, floorplan, masters, settings):
     dbu = design["dbu"]
+    if settings["layout"] not in ("base", "compact"):
+        sys.exit(f"FAIL settings: unknown layout {settings['layout']}")
+    compact = settings["layout"] == "compact"
     x0, y0, x1, y1 = design["die"]
 
     # Utilization at the start of placement
@@ -253,45 +266,35 @@ def check_floorplan(report, design, floorplan, masters, settings):
             elif not physical_only(master):
                 cells += area
         utilization = (cells + macros) / core
-        target = float(settings["utilization"])
-        report.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                      f"cells {cells:.0f} + macros {macros:.0f} um2 over a core of {right - left:.2f} x "
-                      f"{top - bottom:.2f} um ({core:.0f} um2) = {100 * utilization:.1f}%, target "
-                      f"{100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+        figure = f"cells {cells:.0f} + macros {macros:.0f} um2 over a core of {right - left:.2f} x " \
+                 f"{top - bottom:.2f} um ({core:.0f} um2) = {100 * utilization:.1f}%"
+        if compact:
+            report.result("utilization", True, f"{figure}, recorded without a target because the compact "
+                          f"outline follows from its area limit")
+        else:
+            target = float(settings["utilization"])
+            report.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                          f"{figure}, target {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
 
     # Outline
-    aspect = (y1 - y0) / (x1 - x0)
-    target = float(settings["aspect"])
-    report.result("aspect", abs(aspect - target) <= ASPECT_TOLERANCE * target,
-                  f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, height/width {aspect:.3f}, target {target}")
+    core_box = core_bounds(design, masters)
+    if compact:
+        check_compact_outline(report, design, core_box, settings)
+    else:
+        aspect = (y1 - y0) / (x1 - x0)
+        target = float(settings["aspect"])
+        report.result("aspect", abs(aspect - target) <= ASPECT_TOLERANCE * target,
+                      f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, height/width {aspect:.3f}, "
+                      f"target {target}")
 
     # Macros: orientation, pin side, inside the core, halo free of cells
-    core_box = core_bounds(design, masters)
     halo = float(settings["macro_halo"]) * dbu
     blocks = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"].startswith("BLOCK")}
-    counts = defaultdict(int)
-    wrong = []
-    for name, component in blocks.items():
-        if not component["placed"]:
-            wrong.append(f"{plain(name)} unplaced")
-            continue
-        for pattern, orient, side in BANKS:
-            if re.match(pattern, plain(name)):
-                counts[pattern] += 1
-                master = masters[component["master"]]
-                pins_west = sum(master["pin_x"]) / max(1, len(master["pin_x"])) < master["size"][0] / 2
-                if component["orient"] in ("FN", "S"):
-                    pins_west = not pins_west
-                facing = "west" if pins_west else "east"
-                if component["orient"] != orient or facing != side:
-                    wrong.append(f"{plain(name)} {component['orient']} pins {facing}, needs {orient} pins {side}")
-    for pattern, _, _ in BANKS:
-        if counts[pattern] != 8:
-            wrong.append(f"{counts[pattern]} macros match {pattern}, expected 8")
-    report.result("macro orientation", not wrong,
-                  "; ".join(wrong) if wrong else f"{sum(counts.values())} bank macros, A mirrored facing east, "
-                  f"B unmirrored facing west")
+    if compact:
+        check_compact_macros(report, blocks, core_box, masters, settings, dbu)
+    else:
+        check_bank_macros(report, blocks, masters)
 
     outside = []
     for name, component in blocks.items():
@@ -431,6 +434,146 @@ def check_pins(report, designs, masters):
     report.result("pin order", not parts, ". ".join(parts) if parts else
                   f"{total} signal pins of each DEF in the set order on their edges and layers, the through-bus "
                   f"level bit for bit, each group within its channel or column")
+
+
+# Release 1.1's lane columns: every bank A macro mirrored with pins east, every bank B macro unmirrored
+def check_bank_macros(report, blocks, masters):
+    counts = defaultdict(int)
+    wrong = []
+    for name, component in blocks.items():
+        if not component["placed"]:
+            wrong.append(f"{plain(name)} unplaced")
+            continue
+        for pattern, orient, side in BANKS:
+            if re.match(pattern, plain(name)):
+                counts[pattern] += 1
+                facing = pin_side(component, masters)
+                if component["orient"] != orient or facing != side:
+                    wrong.append(f"{plain(name)} {component['orient']} pins {facing}, needs {orient} pins {side}")
+    for pattern, _, _ in BANKS:
+        if counts[pattern] != 8:
+            wrong.append(f"{counts[pattern]} macros match {pattern}, expected 8")
+    report.result("macro orientation", not wrong,
+                  "; ".join(wrong) if wrong else f"{sum(counts.values())} bank macros, A mirrored facing east, "
+                  f"B unmirrored facing west")
+
+
+# Long edge of a macro that holds its signal pins, west in R0
+def pin_side(component, masters):
+    master = masters[component["master"]]
+    pins_west = sum(master["pin_x"]) / max(1, len(master["pin_x"])) < master["size"][0] / 2
+    if component["orient"] in ("FN", "S"):
+        pins_west = not pins_west
+    return "west" if pins_west else "east"
+
+
+# Compact outline: area limit, 2:1 shape, and the core of the settings at its margin
+def check_compact_outline(report, design, core_box, settings):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    width = (x1 - x0) / dbu
+    height = (y1 - y0) / dbu
+    ratio = width / height
+    margin = float(settings["core_margin"])
+    wanted_core = (float(settings["core_width"]), float(settings["core_height"]))
+    core = ((core_box[2] - core_box[0]) / dbu, (core_box[3] - core_box[1]) / dbu)
+    margins = ((core_box[0] - x0) / dbu, (core_box[1] - y0) / dbu, (x1 - core_box[2]) / dbu,
+               (y1 - core_box[3]) / dbu)
+    faults = []
+    if width * height > COMPACT_DIE_AREA:
+        faults.append(f"die area over {COMPACT_DIE_AREA:.0f} um2")
+    if not COMPACT_WIDTH_RATIO[0] <= ratio <= COMPACT_WIDTH_RATIO[1]:
+        faults.append(f"width/height outside {COMPACT_WIDTH_RATIO[0]} to {COMPACT_WIDTH_RATIO[1]}")
+    if any(abs(found - wanted) > 0.5 / dbu for found, wanted in zip(core, wanted_core)):
+        faults.append(f"rows span {core[0]:.3f} x {core[1]:.3f} um, settings give {wanted_core[0]:.3f} x "
+                      f"{wanted_core[1]:.3f} um")
+    if any(abs(found - margin) > 0.5 / dbu for found in margins):
+        faults.append("core margins of " + " ".join(f"{found:.3f}" for found in margins) + f" um, settings give "
+                      f"{margin:.3f}")
+    detail = f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2, limit {COMPACT_DIE_AREA:.0f}), " \
+             f"width/height {ratio:.3f} (limits {COMPACT_WIDTH_RATIO[0]} to {COMPACT_WIDTH_RATIO[1]}), core " \
+             f"{core[0]:.3f} x {core[1]:.3f} um at a {margin:.2f} um margin"
+    report.result("outline", not faults, detail + (": " + "; ".join(faults) if faults else ""))
+
+
+# Compact macro band: upright or mirrored macros only, and every pin edge facing a free channel
+def check_compact_macros(report, blocks, core_box, masters, settings, dbu):
+    wrong = []
+    counts = defaultdict(int)
+    for name, component in blocks.items():
+        counts[component["master"]] += 1
+        if not component["placed"]:
+            wrong.append(f"{plain(name)} unplaced")
+        elif component["orient"] not in COMPACT_ORIENTATIONS:
+            wrong.append(f"{plain(name)} {component['orient']}, needs N or FN")
+    for master, wanted in COMPACT_MACROS.items():
+        if counts[master] != wanted:
+            wrong.append(f"{counts[master]} {master} macros, expected {wanted}")
+    for master in sorted(set(counts) - set(COMPACT_MACROS)):
+        wrong.append(f"{counts[master]} {master} macros, expected none")
+    mix = ", ".join(f"{wanted} {master}" for master, wanted in COMPACT_MACROS.items())
+    report.result("macro orientation", not wrong,
+                  "; ".join(wrong) if wrong else f"{len(blocks)} macros ({mix}), each N or FN")
+
+    # Boxes in dbu
+    boxes = {}
+    placed = {}
+    for name, component in blocks.items():
+        if component["placed"]:
+            x, y, width, height = component_box(component, masters)
+            boxes[plain(name)] = (x, y, x + round(width * dbu), y + round(height * dbu))
+            placed[plain(name)] = component
+
+    # Columns of macros that share an x span
+    columns = []
+    for name in sorted(boxes, key=lambda name: boxes[name][0]):
+        left, _, right, _ = boxes[name]
+        if columns and left < columns[-1]["right"]:
+            columns[-1]["right"] = max(columns[-1]["right"], right)
+            columns[-1]["names"].append(name)
+        else:
+            columns.append({"right": right, "names": [name]})
+    column_of = {name: index for index, column in enumerate(columns) for name in column["names"]}
+
+    # Free strip in front of each pin edge, over the macro's height, up to a macro or the core's edge
+    halo = float(settings["macro_halo"])
+    least = 2 * halo + CHANNEL_ROWS
+    faults = []
+    faces = set()
+    gaps = set()
+    narrowest = None
+    for name, (left, bottom, right, top) in boxes.items():
+        component = placed[name]
+        if component["orient"] not in ("N", "S", "FN", "FS"):
+            faults.append(f"{name} {component['orient']} has its pin edge north or south")
+            continue
+        side = pin_side(component, masters)
+        front = right if side == "east" else left
+        free = core_box[2] - front if side == "east" else front - core_box[0]
+        blocker = f"the core's {side} edge"
+        for other, (other_left, other_bottom, other_right, other_top) in boxes.items():
+            if other == name or other_bottom >= top or other_top <= bottom:
+                continue
+            if side == "east" and other_right > front:
+                distance = max(0, other_left - front)
+            elif side == "west" and other_left < front:
+                distance = max(0, front - other_right)
+            else:
+                continue
+            if distance < free:
+                free, blocker = distance, other
+        faces.add((column_of[name], side))
+        gaps.add((front, front + free) if side == "east" else (front - free, front))
+        if narrowest is None or free < narrowest[0]:
+            narrowest = (free, name)
+        if free < least * dbu:
+            faults.append(f"{name} {component['orient']} pins {side}, {free / dbu:.3f} um free up to {blocker}")
+    detail = f"{len(boxes)} macros in {len(columns)} columns, {len(faces)} pin edges facing {len(gaps)} gaps, " \
+             f"each at least {least:.2f} um wide (halos of {halo:.2f} um each side and {CHANNEL_ROWS:.1f} um " \
+             f"of rows)"
+    if narrowest:
+        detail += f", the least {narrowest[0] / dbu:.3f} um in front of {narrowest[1]}"
+    report.result("macro faces", bool(boxes) and not faults, detail + (": " + "; ".join(faults) if faults else ""))
 
 
 def row_height(masters):

@@ -13,13 +13,19 @@ placed_def=$2
 netlist=$3
 chain_list=$4
 
-# Views named by the flow's own settings
-views=$(tclsh <<'TCL'
+# Layout and views named by the flow's own settings
+settings=$(tclsh <<'TCL'
 source flow/jcr/setup.tcl
+puts $layout
 puts [join [lmap lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { list --lef $lef }]]
 TCL
 ) || { echo "FAIL settings: flow/jcr/setup.tcl does not load"; echo "0 passed, 1 failed"; exit 1; }
-read -r -a lef_args <<<"$views"
+{ read -r layout; read -r -a lef_args; } <<<"$settings"
+if [ "$layout" != base ] && [ "$layout" != compact ]; then
+    echo "FAIL settings: unknown layout '$layout'"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
 
 scratch=$(mktemp -d /tmp/run_checks.XXXXXX)
 trap 'rm -rf "$scratch"' EXIT
@@ -60,20 +66,70 @@ expect_failure() {
 }
 
 # Spare flops that a layout leaves off the chains, by name pattern (SCAN_UNCHAINED)
-check=(python3 tests/check_floorplan.py --floorplan "$floorplan_def" "${lef_args[@]}" --scan)
+check_options=("${lef_args[@]}" --scan)
 if [ -n "${SCAN_UNCHAINED:-}" ]; then
-    check+=(--unchained "$SCAN_UNCHAINED")
+    check_options+=(--unchained "$SCAN_UNCHAINED")
 fi
+check=(python3 tests/check_floorplan.py --floorplan "$floorplan_def" "${check_options[@]}")
 
 expect_pass floorplan "${check[@]}" --placed "$placed_def" --settings flow/jcr/setup.tcl
 
 expect_failure floorplan-top-layer '^FAIL routing layers' \
     "${check[@]}" --placed "$placed_def" --settings flow/jcr/setup.tcl --settings tests/cases/top_layer_m8.tcl
 
-# Lane 0's bank A wide macro turned to R0, with its pins facing west into the edge strip
+# Lane 0's bank A wide macro turned to R0, with its pins facing west into the edge strip, or in the
+# compact onto the die's west edge
 sed -E 's/^( *- u_coef0\\\/u_bank_a_wide\\\/[^ ]+ fakeram_256x128 .*\) )FN ;/\1N ;/' "$placed_def" >"$scratch/turned.def"
-expect_failure floorplan-macro-turned '^FAIL macro orientation: u_coef0/u_bank_a_wide' \
-    "${check[@]}" --placed "$scratch/turned.def" --settings flow/jcr/setup.tcl
+if [ "$layout" = compact ]; then
+    expect_failure floorplan-macro-turned '^FAIL macro faces: .*u_coef0/u_bank_a_wide/u_macro N pins west' \
+        "${check[@]}" --placed "$scratch/turned.def" --settings flow/jcr/setup.tcl
+else
+    expect_failure floorplan-macro-turned '^FAIL macro orientation: u_coef0/u_bank_a_wide' \
+        "${check[@]}" --placed "$scratch/turned.def" --settings flow/jcr/setup.tcl
+fi
+
+if [ "$layout" = compact ]; then
+    # The same area in a 300 x 120 um die, with the east and north pins moved onto the new edges
+    for def in "$floorplan_def" "$placed_def"; do
+        awk -v width=300000 -v height=120000 '
+            $1 == "DIEAREA" { right = $7; top = $8; $7 = width; $8 = height }
+            $1 == "PINS" || $1 == "END" { pins = $1 == "PINS" }
+            pins && $1 == "+" && $2 ~ /^(PLACED|FIXED)$/ {
+                if ($4 == right - 42) $4 = width - 42
+                if ($5 == top - 42) $5 = height - 42
+            }
+            { print }
+        ' "$def" >"$scratch/wide_$(basename "$def")"
+    done
+    expect_failure floorplan-outline-wide '^FAIL outline: die 300\.000 x 120\.000 um .*width/height outside' \
+        python3 tests/check_floorplan.py --floorplan "$scratch/wide_$(basename "$floorplan_def")" \
+        "${check_options[@]}" --placed "$scratch/wide_$(basename "$placed_def")" --settings flow/jcr/setup.tcl
+
+    # The lower macros of the stacks either side of lane 0's stack channel trade places, each keeping its
+    # orientation, so that both pin edges face a neighbour's back 0.6 um away.
+    awk '
+        BEGIN { other["u_coef0\\/u_bank_b_narrow\\/u_macro"] = "u_coef1\\/u_bank_b_narrow\\/u_macro"
+                other["u_coef1\\/u_bank_b_narrow\\/u_macro"] = "u_coef0\\/u_bank_b_narrow\\/u_macro" }
+        $1 == "COMPONENTS" || $1 == "END" { components = $1 == "COMPONENTS" }
+        NR == FNR {
+            if (components && $1 == "-" && ($2 in other)) spot[$2] = $7 " " $8
+            next
+        }
+        components && $1 == "-" && ($2 in other) { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " spot[other[$2]] " )") }
+        { print }
+    ' "$placed_def" "$placed_def" >"$scratch/stacks.def"
+    facing='u_coef0/u_bank_b_narrow/u_macro FN pins east, 0\.[0-9]+ um free up to u_coef1/u_bank_a_wide/u_macro'
+    facing+='; u_coef1/u_bank_b_narrow/u_macro N pins west, 0\.[0-9]+ um free up to u_coef0/u_bank_b_wide/u_macro'
+    expect_failure floorplan-stacks-swapped "^FAIL macro faces: .*: $facing\$" \
+        "${check[@]}" --placed "$scratch/stacks.def" --settings flow/jcr/setup.tcl
+
+    # Lane 0's bank A wide macro upside down, its pins still facing the lane channel
+    sed -E 's/^( *- u_coef0\\\/u_bank_a_wide\\\/[^ ]+ fakeram_256x128 .*\) )FN ;/\1S ;/' "$placed_def" \
+        >"$scratch/upside_down.def"
+    expect_failure floorplan-macro-upside-down \
+        '^FAIL macro orientation: u_coef0/u_bank_a_wide/u_macro S, needs N or FN$' \
+        "${check[@]}" --placed "$scratch/upside_down.def" --settings flow/jcr/setup.tcl
+fi
 
 # Bits 5 and 6 of the through-bus input trade places on the west edge
 awk '
