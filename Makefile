@@ -234,14 +234,17 @@ views-check-bad: $(foreach grade,$(VIEW_GRADES),$(VIEWS)/jcr_$(grade)_func_SS.sd
 	done
 
 # The release's sign-off, rebuilt from a clean checkout: release 1.1's layout, ECO 1 on it and ECO 2 on ECO 1's,
-# ECO 2's views, the command for both grades of ECO 2's layout, which the release hands off, and the own checks
-# on it
+# the compact derivative, the views of both handed-off layouts, the command for both grades of ECO 2's layout
+# and for the compact, and the own checks on both layouts
 signoff: flow
 	$(MAKE) JCR_ECO=eco1 final
 	$(MAKE) JCR_ECO=eco2 flow views
-	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco2 $(DESIGN)_1600_eco2"
+	$(MAKE) JCR_LAYOUT=compact flow views
+	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco2 $(DESIGN)_1600_eco2 $(DESIGN)_compact"
 	$(MAKE) JCR_ECO=eco2 own-checks
 	$(MAKE) JCR_ECO=eco2 views-check-bad
+	$(MAKE) JCR_LAYOUT=compact own-checks
+	$(MAKE) JCR_LAYOUT=compact views-check-bad
 
 # The second target: release 1.1's and ECO 1's configurations, whose inputs are unchanged since release 1.2,
 # with the own checks on both layouts and the bad cases of the RTL checks
@@ -256,9 +259,9 @@ signoff-previous: flow views
 	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco1 $(DESIGN)_1600_eco1"
 	$(MAKE) JCR_ECO=eco1 own-checks
 
-# Both grades of one layout, one after the other, each in its own output folder, with SIGNOFF_ARGS such
-# as --record. Two side by side peaked at 41 GB of the machine's 47, and two release runs were ended for
-# memory in their mutant stage.
+# Configurations one after the other, each in its own output folder, with SIGNOFF_ARGS such as --record. Two
+# side by side peaked at 41 GB of the machine's 47, and two release runs were ended for memory in their mutant
+# stage.
 PAIR ?=
 signoff-pair:
 	mkdir -p build/signoff

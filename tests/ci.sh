@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off, ECO 1
-# on that layout as far as its routed database, and ECO 2 on ECO 1's
+# on that layout as far as its routed database, ECO 2 on ECO 1's, and the compact derivative
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -85,6 +85,13 @@ background_steps \
     divider-phase "bash tests/run_divider_phase.sh" \
     copy-checks-bad "bash tests/run_copy_checks_bad.sh" \
     reset-xcheck "bash tests/run_reset_xcheck.sh"
+# The compact derivative builds from its own copy of the patched RTL on the other cores, beside the rest.
+background_steps \
+    compact-source "make JCR_LAYOUT=compact eco-source" \
+    compact-flow "make JCR_LAYOUT=compact gds PNR_CPUS=8-14" \
+    compact-early "signoff_step signoff/jcr_compact.toml build/signoff/ci-early-compact --early build/jcr_compact/place.def" \
+    compact-route "make JCR_LAYOUT=compact route-check PNR_CPUS=8-14" \
+    compact-equiv "make JCR_LAYOUT=compact equiv PNR_CPUS=8-14"
 step flow make gds
 background_steps \
     early "signoff_step signoff/jcr.toml build/signoff/ci-early --early build/jcr/place.def" \
