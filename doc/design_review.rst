@@ -163,3 +163,33 @@ K5   CI took 32 minutes at release 1.2, and the plan only    low      CI builds 
                                                                       simulations and the early sign-off runs go in the
                                                                       background beside the flow
 ==== ======================================================= ======== ============================================================= ===========================
+
+Compact derivative
+------------------
+
+The plan for the compact derivative of release 1.4, release 1.3's function
+in a 10% smaller outline, was reviewed before its floorplan was written.
+
+==== ======================================================= ======== ============================================================= ===========================
+id   failing case                                            severity fix                                                           covered by
+==== ======================================================= ======== ============================================================= ===========================
+C1   The macro band has 14 pin edges and only 12 gap sides   high     Seven gaps: each lane's 256x128 pair faces its lane channel,  floorplan check (each pin
+     for them to face, so two columns press their pins                the 256x32 stacks of lanes 0 and 1, and of 2 and 3, face a    edge faces a gap of at
+     against another macro's back                                     shared channel, the capture columns face the centre channel,  least 7 um; bad cases: a
+                                                                      and the outer backs face the die edges. The specification     turned macro, swapped
+                                                                      counts 14 faces                                               stacks); routing and
+                                                                                                                                    sign-off of the compact
+C2   The compact's IR limit was 3%, above the block's        high     The locked limit is 1.93%, and the M7 straps stand at 10.8    the compact's sign-off IR
+     published 1.93% share                                            um instead of 21.6 um over the denser band                    check
+C3   The south band's centre cannot hold the calibration     high     The band is sliced from the units' measured areas on release  placement trial of run r18
+     engine, so lanes 1 and 2 lose their place under their           1.3's layout; the centre slice is about 90 um wide, held by   (coefficient word per
+     banks                                                            the place guide without fences                                lane); the sign-off's
+                                                                                                                                    setup check
+C4   The area goal alone lets a 2.5:1 outline pass           low      A locked goal on die width over height, 1.99 to 2.01          the compact's sign-off
+                                                                                                                                    goals; floorplan check's
+                                                                                                                                    300 x 120 um bad case
+C5   The latency goal allows 12 cycles, where the receiver   low      The compact's locked goal is exactly 10                       the compact's sign-off
+     is matched to exactly 10                                                                                                       bench goal
+C6   The compact's 69% starting utilization is not the       low      The specification and the README say that 62% belongs to the  floorplan check's report
+     requirements' 62%                                                released outline and the compact's figure is recorded        of the figure
+==== ======================================================= ======== ============================================================= ===========================

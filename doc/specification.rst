@@ -31,6 +31,12 @@ bit, CTRL.KEEP_BAD_ROWS, lets software choose release 1.1's behaviour for
 groups that read a bad row (section ECO 2). Its patches follow ECO 1's in
 the copy (``make JCR_ECO=eco2``).
 
+Release 1.4 adds the compact derivative, a second layout of release 1.3's
+function in an outline 10% smaller at the same 2:1 shape, for a receiver
+floorplan with less room (section Compact derivative). It is built from
+synthesis in a copy of its own (``make JCR_LAYOUT=compact``) and signed off
+at 1.41 GHz. Release 1.3's layouts stay as they are.
+
 Numbers and names
 -----------------
 
@@ -913,6 +919,141 @@ new nets enter pins beside the tie nets in the crowded clusters. The
 spares' own outputs were left open in release 1.2, so other wires may cover
 them; the script passes over a spare whose output has no free M2 track
 above it.
+
+Compact derivative
+------------------
+
+The compact derivative has exactly release 1.3's function, ports, registers
+and pin order: the RTL with ECO 1's and then ECO 2's patches, TAPS = 12,
+latency 10 cycles, four samples a cycle and the same constraint bodies.
+Only the layout differs. It is closed at 1.41 GHz, and the 1.6 GHz grade
+stays with release 1.3's layout. No RTL is changed for it.
+
+Outline
+~~~~~~~
+
+The locked limits allow at most 36,188 um2 (90% of release 1.3's 40,209
+um2), with the die's width over its height between 1.99 and 2.01. On the
+site and row grid the nearest core is 4,940 sites by 490 rows:
+
+==================================== ========================== ==========================
+figure                               release 1.3                compact
+==================================== ========================== ==========================
+die                                  283.122 x 142.020 um       268.920 x 134.460 um
+die area                             40,209 um2                 36,159 um2 (ratio 2.000)
+core (1.08 um margin)                280.962 x 139.860 um       266.760 x 132.300 um
+core area                            39,295 um2                 35,292 um2
+standard cells at scan size          7,514 um2                  7,542 um2
+macros                               16,854 um2                 16,854 um2
+starting utilization                 62%                        69.1%
+utilization after placement          65.9% (after repair)       70.9% (72.3% after repair)
+==================================== ========================== ==========================
+
+The requirements' 62% starting utilization belongs to the released
+outline, which release 1.3 keeps. The compact's outline follows from its
+area limit, so its 69.1% is a recorded figure and not a target (design
+review C6). The compact is synthesized at 709.2 ps, so its cells come out
+at about the size of release 1.0's rather than release 1.1's.
+
+Macro band
+~~~~~~~~~~
+
+Release 1.3's lane columns do not fit. A bank's 256x128 over its 256x32 is
+128.16 um tall, which leaves 4 um at the foot of a 132.3 um core, and four
+columns of two macros side by side plus the centre are wider than 266.8 um.
+Every macro has all its signal pins on one long edge (M4, with M1 to M4
+obstructed) and stands in R0 or MY only, so every macro column must face a
+gap. We put the macros in a band along the north edge, fourteen columns
+with seven gaps between them::
+
+    A0 | ch0 | B0 S0 | s01 | S1 A1 | ch1 | B1 C0 | cc | C1 A2 | ch2 | B2 S2 | s23 | S3 A3 | ch3 | B3
+
+A and B are lane k's 256x128 macros of banks A (MY, pins east) and B (R0,
+pins west), facing the lane channel chk. S is a lane's two 256x32 macros
+stacked, bank A above bank B. The stacks of lanes 0 and 1 face each other
+across s01 and those of lanes 2 and 3 across s23. C are the capture
+buffer's two columns (capture0 over capture2 in MY, capture1 over capture3
+in R0), facing the centre channel cc. The other sides stand back to back
+0.54 um apart, and the outermost backs face the west and east die edges.
+That gives 14 pin edges into 7 gaps (design review C1), which the floorplan
+check counts.
+
+The macros take 200.64 um of the width. The rest is shared out as five
+channels of 9.326 um (the four lane channels and the centre, each facing
+about 530 macro pins) and two stack channels of 8.126 um (about 300 pins),
+with six back gaps of 0.54 um. With halos of 2 um each side, a lane channel
+keeps 5.3 um of rows. Every macro's foot stands at y = 47.22 um, so the
+band is 86.16 um tall (two 42 um macros and their 2.16 um gap) and leaves a
+south band of rows 44.14 um tall over the full width.
+
+The channels hold what must sit at the macro pins: a lane's bank select,
+coefficient register and parity check at the foot of its lane channel and
+the stack channel beside it, the calibration engine's capture logic in the
+centre channel, and each lane's output register at the north edge under
+its corr_data pins.
+
+South band
+~~~~~~~~~~
+
+The south band holds the rest at 67 to 71% cell density, against release
+1.3's 40 to 49%. It is sliced from the units' cell areas as measured on
+release 1.3's routed layout (ECO 2's, ``flow/stages/unit_areas.tcl``, run
+r18) before the floorplan was written:
+
+=================== ================================================ ========== ==============
+slice               units                                            area um2   x in um
+=================== ================================================ ========== ==============
+west end            APB slave, through-bus stage 1                   320        1.1 to 14.4
+lane 0              multipliers and adder tree, window bits          962        15.4 to 53.5
+lane 1              the same                                         962        55.5 to 93.5
+centre              calibration engine 1,757, estimator 212, phase   2,191      95.5 to 184.7
+                    generator 85, clkgen 5, delay line 132
+lane 2              multipliers and adder tree, window bits          962        186.7 to 224.8
+lane 3              the same                                         962        226.8 to 264.8
+east end            through-bus stage 2                              49         265.8 to 267.8
+=================== ================================================ ========== ==============
+
+The calibration engine alone is about a quarter of the cells, so the
+centre slice needs about 90 um and does not fit under the capture block
+(42.8 um with its channel). Lanes 1 and 2 give way sideways, which moves
+their multipliers up to 40 um from their banks (design review C3). As in
+release 1.3 no fence or region is used. After the first global placement
+the flow scales each lane's multipliers, adder tree and window bits into
+its slice, the engine into the centre slice and each lane's coefficient
+unit into the top 12 um of the band under its lane and stack channels, and
+an incremental timing-driven placement spreads them from there
+(``flow/jcr/place_guide_compact.tcl``).
+
+Pins
+~~~~
+
+Pins follow release 1.3's rules and order on the shorter edges: each lane's
+corr_data above its lane channel between its two 256x128 macros,
+corr_valid and the scan outputs above the centre channel, the ADC samples,
+clk_core and the core reset under the capture block, and the test ports
+under lane 1's 256x128 macros. The west edge keeps APB below the
+through-bus, but both groups stand beside the south band, from 2.3 to 45.0
+um, because lane 0's bank A macro backs onto the edge above it. The two
+groups share that height in proportion to their counts, 2 um apart, at a
+pitch of 0.192 um. trc_out_data stands level with trc_in_data on the east
+edge. The compact's pin table is ``handoff/compact/pins.csv``.
+
+Power grid and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.3's with the M7 straps twice as dense (10.8 um
+instead of 21.6 um), because the same current now flows through a smaller
+and denser band, and the block's share of the drop is 1.93% per rail
+(design review C2). The M8 and M9 mesh covers the smaller core at the same
+pitches. The clock trees are built as in release 1.3, with the same limits.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells follow section Spare cells. In the compact they are placed by
+the flow, after legal placement and before the clock tree, in the free
+sites nearest their grid points, and are fixed there. The rule gives 57
+clusters, 684 cells, in this layout.
 
 Budgets
 -------

@@ -30,7 +30,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend classes [list "samples, lane $lane" [get_cells u_window/window_reg*] [get_cells u_mac$lane/carry_save*]]
 }
 for {set lane 0} {$lane < 4} {incr lane} {
-    lappend classes [list "bank read, lane $lane" through [pins_of u_coef$lane/u_bank_*/u_macro output]]
+    lappend classes [list "bank read, lane $lane" [get_pins u_coef$lane/u_bank_*/u_macro/clk] \
+        [get_cells u_coef$lane/tap_coef*]]
 }
 lappend classes [list "through-bus, input stage" [get_ports trc_in_data*] [get_cells u_trace/*]]
 lappend classes [list "through-bus, crossing" [get_cells u_trace/*] [get_cells u_trace/*]]
@@ -39,18 +40,13 @@ lappend classes [list "outputs" [all_registers] [get_ports {corr_data* corr_vali
 lappend classes [list "ADC inputs" [get_ports {adc_data* adc_valid}] [all_registers]]
 lappend classes [list "shadow bank writes" [get_cells u_cal/*] [pins_of u_coef*/u_bank_*/u_macro input]]
 lappend classes [list "capture buffer writes" [get_cells u_cal/*] [pins_of u_cal/u_capture*/u_macro input]]
-lappend classes [list "capture buffer reads" through [pins_of u_cal/u_capture*/u_macro output]]
+lappend classes [list "capture buffer reads" [get_pins u_cal/u_capture*/u_macro/clk] [all_registers]]
 
 set failures 0
 puts [format "%-32s %10s  %s" class "slack (ps)" "worst path"]
 foreach class $classes {
     lassign $class name from to
-    # A macro's read starts at its clock pin, so its paths are found through its outputs.
-    if {$from eq "through"} {
-        set paths [find_timing_paths -through $to -path_delay max -group_path_count 1]
-    } else {
-        set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
-    }
+    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
     if {[llength $paths] != 1} {
         puts "FAIL: no path for $name"
         incr failures
