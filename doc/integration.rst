@@ -6,7 +6,8 @@ receiver's four channels. These notes give what chip integration needs
 beside the views: how each view was made and what it serves, the outline
 and supplies, the pin order, clocks, resets, port budgets, the through-bus,
 the timing exceptions, and what was not checked. The block comes in two
-speed grades of one layout, 1.41 GHz and 1.6 GHz, with one GDS for both.
+speed grades of one layout, 1.41 GHz and 1.6 GHz, with one GDS for both, and
+from release 1.4 also as a compact layout at 1.41 GHz (section Release 1.4: the compact derivative).
 Release 1.3 hands over release 1.1's layout (commit 1bf1910, run r14) as
 changed by ECO 1 (release 1.2) and then by ECO 2 in metal alone. Figures of
 run r14 are release 1.1's, and those of the later releases stand beside them
@@ -126,6 +127,61 @@ The spare flop that holds the bit joins scan chain 1 right after EST_EN's
 register, so chain 1 grows to 1,232 flops. Scan patterns must be generated
 from release 1.3's routed netlist and scan chain list. 674 spare cells are
 left for a later change (specification, ECO 2 in metal).
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+Release 1.4 adds a second layout of the same block ``jcr``, for a receiver
+floorplan with less room. It has exactly release 1.3's function, ports,
+registers, pin order and port budgets, and is signed off at 1.41 GHz only.
+It is an alternative to release 1.3's layout: a chip uses one of the two
+for every channel and never places both. The 1.6 GHz grade stays with
+release 1.3's layout.
+
+============================== ========================= =========================
+figure                         release 1.3               compact (release 1.4)
+============================== ========================= =========================
+die                            283.122 x 142.020 um      268.920 x 134.460 um
+die area                       40,209 um2                36,159 um2
+core (1.08 um inside the die)  280.962 x 139.860 um      266.760 x 132.300 um
+supply pins                    M9, 13 shapes each        M9, at the same 21.6 um pitch
+power on the workload          140.7 mW                  138.5 mW
+block's own drop, worse rail   1.33%                     0.90% (6.3 mV)
+clk_core mean arrival, SS      289 ps                    277 ps
+port registers about the mean  11.0 ps                   9.5 ps
+skew at crossing registers     22.5 ps                   18.4 ps
+============================== ========================= =========================
+
+The macros stand in a band along the north edge and the logic in a band
+along the south edge (specification, Compact derivative). The pin order and
+edges are release 1.3's, but the stretches of edge are the compact's:
+
+================================ ====== ===== ========== ===================================================
+group, in order of position      edge   layer pitch (um) stretch of edge
+================================ ====== ===== ========== ===================================================
+APB, in release 1.3's order      west   M4    0.192      y = 2.32 to 18.06 um, below the through-bus
+trc_in_data[0:127]               west   M4    0.192      y = 20.56 to 44.94 um, beside the south band
+trc_out_data[0:127]              east   M4    0.192      level with trc_in_data, bit for bit
+test_mode, scan_en, scan_in[0:7] south  M5    4.224      x = 72.20 to 110.22 um, under lane 1's 256x128
+                                                         macros
+clk_core, rst_core_n, adc_valid, south  M5    0.960      x = 114.35 to 154.67 um, under the capture block
+adc_data[0:39]
+corr_data[16k:16k+15] of lane k  north  M5    0.528 or   over lane k's channel, between its 256x128
+                                              0.576      macros (x = 18.20 to 26.84, 87.28 to 95.20,
+                                                         173.48 to 182.12 and 242.56 to 250.48 um)
+corr_valid, scan_out[0:7]        north  M5    1.008      x = 130.48 to 138.54 um, over the centre channel
+================================ ====== ===== ========== ===================================================
+
+The through-bus enters and leaves at the same heights, as in release 1.3,
+so compact correctors can abut, but its heights differ from release 1.3's:
+a compact and a release 1.3 corrector cannot be abutted bit for bit.
+
+``make JCR_LAYOUT=compact views`` writes the compact's views into
+``build/jcr_compact/views`` (the 1.41 GHz grade only), and
+``handoff/compact/`` holds its abstract (``jcr.lef``), timing models
+(``jcr_1410_SS.lib``, ``jcr_1410_FF.lib``) and pin table (``pins.csv``).
+The sign-off configuration ``signoff/jcr_compact.toml`` proves them equal
+to the ones just built. The views are made and checked as release 1.3's.
 
 Outline and supplies
 --------------------

@@ -4,7 +4,8 @@ Runs
 From run r11 on, WNS is at 625 ps (the 1.6 GHz grade), and r11 and r14 give
 the sign-off's own figures. r15 and r16 give ECO 1's stage's figures on
 release 1.1's routed layout, and r17 ECO 2's on ECO 1's; those stages route
-only the changed nets, so they have no overflow figure.
+only the changed nets, so they have no overflow figure. r18 and r19 are the
+compact derivative's, at 709.2 ps (the 1.41 GHz grade).
 
 One row per run that decided something. Figures are the flow's own, at SS
 with ideal clocks until the clock tree is built and at the worse of SS and
@@ -38,4 +39,9 @@ r16   b6c4b70, ECO 1    SIGNOFF PASS,  +12.8    0       +13.6   (ECO)      0    
                         release bars
 r17   3d25bcf, ECO 2    SIGNOFF PASS   +7.6     0       +13.6   (ECO)      0                  r17-release-1.3.rst
       on r16's layout   both grades
+r18   compact, first    GDS, 709.2 ps  +26.7    0       +12.2   0 edges    0     (72.3% util) r18-compact-closure.rst
+      trial
+r18   a9dde8b, compact  GDS, 709.2 ps  +28.7    0       +12.3   0 edges    0     (72.3% util) r18-compact-closure.rst
+r19   fb357a2, compact  SIGNOFF PASS,  +28.7    0       +12.3   0 edges    0     (72.3% util) r19-release-1.4.rst
+      and release 1.3   release bars
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

@@ -79,6 +79,27 @@ jcr_1600_eco2,setup_slack_ns,0.022741
 jcr_1600_eco2,synth_cells,49445
 jcr_1600_eco2,timed_endpoints,38528
 jcr_1600_eco2,wire_length_um,597971
+jcr_compact,bench_cycles,6909
+jcr_compact,bench_latency_cycles,10
+jcr_compact,bench_workload_cycles,3066
+jcr_compact,bench_workload_end_ns,4830
+jcr_compact,bench_workload_samples,12264
+jcr_compact,bench_workload_start_ns,2638
+jcr_compact,cell_area_um2,8512.69
+jcr_compact,core_area_um2,35292.3
+jcr_compact,die_area_um2,36159
+jcr_compact,die_aspect,2
+jcr_compact,excepted_endpoints,292
+jcr_compact,exceptions,11
+jcr_compact,hold_slack_ns,0.012344
+jcr_compact,max_delays_ns,15.7092
+jcr_compact,period_ns,0.7092
+jcr_compact,power_mw,138.511
+jcr_compact,samples_per_cycle,4
+jcr_compact,setup_slack_ns,0.034725
+jcr_compact,synth_cells,48646
+jcr_compact,timed_endpoints,38528
+jcr_compact,wire_length_um,522121
 jcr_eco1,bench_cycles,6909
 jcr_eco1,bench_latency_cycles,10
 jcr_eco1,bench_workload_cycles,3066

@@ -15,7 +15,9 @@ one layout: clk_core at 1.41 GHz (709.2 ps, release 1.0) and at 1.6 GHz
 coefficient row fails parity in any lane now leaves invalid, and spare
 cells are seeded for later metal-only changes. Release 1.3 is ECO 2, made in
 metal alone on those spare cells: a control bit, CTRL.KEEP_BAD_ROWS, lets
-software keep such groups as release 1.1 did.
+software keep such groups as release 1.1 did. Release 1.4 adds a compact
+derivative: release 1.3's function in a second layout, 10% smaller at the
+same 2:1 shape, signed off at 1.41 GHz.
 
 ![Routed layout](doc/layout.png)
 
@@ -26,36 +28,42 @@ of a channel that holds the lane's multipliers, and the centre column with
 the four capture macros above the calibration engine. The placement by unit
 is in `doc/placement.png`, ECO 1's cells and spare cells over the
 placement in `runs/r15-eco1.png`, and the ten spare cells that ECO 2 uses
-in `runs/r17-eco2.png`.
+in `runs/r17-eco2.png`. The compact derivative's routed layout (run r19,
+commit fb357a2) is `runs/r18-compact.png`, with the macros in a band along
+the north edge and the logic in a south band, and its placement by unit
+`runs/r18-units.png`.
 
 ## Targets
 
 Figures of run r17, the release 1.3 sign-off of ECO 2's layout (a clean
-clone of commit 3d25bcf) in both grades, each from its configuration's
-report. Release 1.2's figures (runs r15 and r16, ECO 1's layout) are in
-`runs/r16-release-1.2-bars.rst`, release 1.1's (run r14) in
-`runs/r14-release-1.1.rst`.
+clone of commit 3d25bcf) in both grades, and of run r19, the release 1.4
+sign-off of the compact derivative (a clean clone of commit fb357a2), each
+from its configuration's report. Run r19 also gave ECO 2's configurations
+the same figures as run r17. Release 1.2's figures (runs r15 and r16,
+ECO 1's layout) are in `runs/r16-release-1.2-bars.rst`, release 1.1's (run
+r14) in `runs/r14-release-1.1.rst`. The compact's latency goal, IR share and
+outline are its own locked limits.
 
-| target | limit | 1.41 GHz | 1.6 GHz | run |
-|---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | 4.0 | r17 (testbench workload) |
-| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | r17 |
-| setup slack, func | 0 at SS and FF | +43.5 ps SS, +188.3 ps FF | +22.7 ps SS, +104.1 ps FF | r17 |
-| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | r17 |
-| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | r17 |
-| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | r17 |
-| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | r17 |
-| power on the workload | | 140.7 mW | 159.3 mW | r17 |
-| SLVT share | at most 25% of cells | 0% | 0% | r17 (own check) |
-| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | r17 |
-| cells added, moved, resized or removed | 0 (ECO 2 goals: metal only) | 0, 0, 0, 0 | 0, 0, 0, 0 | r17 (frozen check) |
-| nets routed again | at most 27 (ECO 2 goal: the plan's count) | 27 | 27 | r17 |
-| masks held | V5 and up (ECO 2 plan) | 0 changes on V5 to V9, M6 to M9 and Pad | same | r17 (frozen check) |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | r17 |
-| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | r17 (patched bench) |
-| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | r17 (patched bench) |
-| synthesized cells | at most 96,000 | 49,445 (patched RTL) | 49,445 | r17 |
-| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, ECO 1's 39, 684 spares, 10 of them used by ECO 2) | same | r17 |
+| target | limit | 1.41 GHz | 1.6 GHz | compact, 1.41 GHz | run |
+|---|---|---|---|---|---|
+| throughput | 4 samples per cycle | 4.0 | 4.0 | 4.0 | r17 (testbench workload), r19 |
+| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | 10 (locked: exactly 10) | r17, r19 |
+| setup slack, func | 0 at SS and FF | +43.5 ps SS, +188.3 ps FF | +22.7 ps SS, +104.1 ps FF | +34.7 ps SS, +176.7 ps FF | r17, r19 |
+| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | +12.3 ps (func and shift, FF) | r17, r19 |
+| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | 18.4 ps (sign-off) | r17, r19 |
+| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | 9.5 ps (limit 35.5) | r17, r19 |
+| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | 0.90% (limit 1.93%) | r17, r19 |
+| power on the workload |  | 140.7 mW | 159.3 mW | 138.5 mW | r17, r19 |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% | r17 (own check), r19 |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | at most 36,188 um2 at 2:1 (locked): 268.920 x 134.460 um = 36,159 um2, ratio 2.000 | r17, r19 |
+| cells added, moved, resized or removed | 0 (ECO 2 goals: metal only) | 0, 0, 0, 0 | 0, 0, 0, 0 | not applicable (own layout) | r17 (frozen check) |
+| nets routed again | at most 27 (ECO 2 goal: the plan's count) | 27 | 27 | not applicable | r17 |
+| masks held | V5 and up (ECO 2 plan) | 0 changes on V5 to V9, M6 to M9 and Pad | same | not applicable | r17 (frozen check) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | 0 | r17, r19 |
+| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | 99.4%, 98.1% | r17 (patched bench), r19 |
+| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | 93%, 95% | r17 (patched bench), r19 |
+| synthesized cells | at most 96,000 | 49,445 (patched RTL) | 49,445 | 48,646 (synthesized at 709.2 ps) | r17, r19 |
+| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, ECO 1's 39, 684 spares, 10 of them used by ECO 2) | same | 59,196 placed without taps (684 spares among them) | r17, r19 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
@@ -63,6 +71,21 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 
 Closed:
 
+- Release 1.4 adds the compact derivative, release 1.3's function (the RTL
+  with ECO 1's and ECO 2's patches, in a copy of its own) in a die of
+  268.920 x 134.460 um (36,159 um2, 10% under release 1.3's, ratio 2.000),
+  built from synthesis with `make JCR_LAYOUT=compact` and signed off at
+  1.41 GHz. Its 20 macros stand in a band along the north edge, fourteen
+  columns whose pin edges face seven gaps, over a south band of logic
+  sliced by unit (design review C1 to C6). A clean clone of commit fb357a2
+  gave **SIGNOFF PASS** in the whole sign-off of `signoff/jcr_compact.toml`
+  (29 checks) beside those of ECO 2's two configurations (30 checks each),
+  and the project's own checks passed on both layouts (run r19, `make
+  signoff`). The second target, in a second clean clone of the same
+  commit, gave **SIGNOFF PASS** for release 1.1's and ECO 1's four
+  configurations. `signoff run --release` then gave **SIGNOFF PASS** for
+  `signoff/jcr_compact.toml` in its own output folder (30 checks, the record
+  among them).
 - Release 1.3 is ECO 2, made in metal alone on release 1.2's routed
   database: CTRL bit 2, KEEP_BAD_ROWS, lets software keep groups that read
   a bad row, as release 1.1 did. It uses ten spare cells of release 1.2, adds,
@@ -88,9 +111,12 @@ Closed:
   signed off at 1.41 GHz.
 - The pin order is designed for chip integration and checked in every
   build; the pin rows of `handoff/pins.csv` are unchanged since release 1.0.
-- The committed hand-off views are ECO 2's layout's, and ECO 2's
-  configurations prove them current.
-- `signoff/pending` is empty.
+- The committed hand-off views are ECO 2's layout's in `handoff/` and the
+  compact's in `handoff/compact/`, and their configurations prove them
+  current.
+- `signoff/pending` is empty, and the project has no `tb/pending`: the
+  locked list's row for the compact is dropped, since nothing of it is
+  open.
 - CI (`.ci/run`) on a fresh clone of commit af25c7f with an empty HOME: 27
   steps passed, 0 failed, in 24 minutes (1,443 s) on this machine, with a
   clean-clone flow running on other cores beside it. The simulations and
@@ -99,6 +125,15 @@ Closed:
 
 Open, or resting on estimates:
 
+- The compact's floorplan check holds each macro's pin edge to a gap of at
+  least 7 um (two halos and 3 um of rows); the built channels are 8.1 and
+  9.3 um, so a channel narrowed by about a micron would still pass. The
+  counts of 14 columns, 14 faces and 7 gaps are printed, not enforced.
+- The compact's placement trial reports worst slack by path class and the
+  router's layer usage and overflow; no congestion map of the channels was
+  drawn, because global routing left no overflow to report.
+- The compact's M7 straps were set at 10.8 um from the plan, without a
+  trial at 21.6 um; its drop of 0.90% shows room that was not recovered.
 - The DRC deck samples 87 of the die's 435 windows.
 - The SRAM macros have typical timing views only (timed with a 10%
   derate).
@@ -145,6 +180,23 @@ Open, or resting on estimates:
 - The placement is guided into the lane channels without regions
   (`flow/jcr/place_guide.tcl`, run r13); nothing holds a cell there after
   the second global placement.
+
+## Release 1.4
+
+Release 1.4 is the compact derivative (specification, Compact derivative;
+integration notes, Release 1.4). It is a second layout of release 1.3's
+function for a receiver floorplan with less room, and a chip uses either it
+or release 1.3's layout, never both. Its hand-off views are in
+`handoff/compact/`; release 1.3's in `handoff/` are unchanged.
+
+From clean clones of commit fb357a2 beside the locked limits, `make signoff`
+built release 1.1's layout, ECO 1 and ECO 2 on it and the compact, and ran
+the whole sign-off of ECO 2's two configurations and of the compact's with
+the own checks on both layouts, and `make signoff-previous` judged release
+1.1's and ECO 1's configurations. The records are
+`runs/r18-compact-closure.rst` (the floorplan, the placement trial and the
+closure runs) and `runs/r19-release-1.4.rst` (the clean-clone runs), with
+the verdict lines in `runs/excerpts/r19-*.txt`.
 
 ## Release 1.3
 
@@ -226,7 +278,8 @@ made by the flow.
     make views-check  # the hand-off SDCs and timing models against the routed netlist, both grades
     make JCR_ECO=eco1 flow views  # ECO 1 on release 1.1's routed database, and its views
     make JCR_ECO=eco2 flow views  # ECO 2 on ECO 1's routed database, in metal alone, and its views
-    make signoff      # rebuild the layouts, the whole sign-off of ECO 2's two configurations and the own checks on its layout
+    make JCR_LAYOUT=compact flow views  # the compact derivative from synthesis, and its views
+    make signoff      # rebuild the layouts, the whole sign-off of ECO 2's two configurations and the compact's, and the own checks on both layouts
     make signoff-previous  # the whole sign-off of release 1.1's and ECO 1's configurations and the own checks on their layouts
 
 `make ci` runs the model's tests, the sign-off function checks (lock,
@@ -240,8 +293,10 @@ model's tests, its stage on the layout just routed, as far as its routed
 database, and its equivalence with its patched RTL. Then ECO 2: its patched
 model's tests, its patched bench (which holds ECO 1's tests), its
 metal-only stage on ECO 1's database, its route check, its equivalence and
-its frozen check. The simulations and the early sign-off runs go in the
-background beside the flow (logs in `build/ci/`). ECO 1's route and frozen
+its frozen check. The compact derivative's flow through detailed routing
+and the GDS, its early sign-off, route check and equivalence run in the
+background on cores 8 to 14. The simulations and the early sign-off runs go
+in the background beside the flow (logs in `build/ci/`). ECO 1's route and frozen
 checks run in `make signoff-previous`.
 
 ## Views
@@ -252,7 +307,10 @@ and FF, the routed netlist, the pin table, and for each grade (1410, 1600)
 a timing model at SS and FF (`jcr_1600_SS.lib`) and a stand-alone SDC for
 each mode and corner (`jcr_1600_func_SS.sdc`). The GDS is
 `build/jcr/final.gds`, one for both grades. The LEF, the four timing models
-and the pin table are committed in `handoff/`, from ECO 2's layout.
+and the pin table are committed in `handoff/`, from ECO 2's layout. With
+`JCR_LAYOUT=compact` the views go to `build/jcr_compact/views`, at 1.41 GHz
+only, and the LEF, two timing models and pin table are committed in
+`handoff/compact/`.
 `doc/integration.rst` gives what each view serves, the pin order, clocks,
 resets, port budgets and the exception list.
 
@@ -269,7 +327,7 @@ resets, port budgets and the exception list.
 | `flow/` | the layout flow: block settings, floorplan, stages, scan scripts |
 | `tools/` | everything that names the team's tools (see `tools/README.rst`) |
 | `eco/` | each ECO's patches of the RTL, testbench, reference model and Python model, with its test list (`eco1/`, `eco2/`), and the copy's design description |
-| `signoff/` | the sign-off configurations of each grade for release 1.1's layout, ECO 1's and ECO 2's, their common parts, the locked limits and the pending list |
-| `handoff/` | the committed hand-off views: abstract LEF, timing models, pin table |
+| `signoff/` | the sign-off configurations of each grade for release 1.1's layout, ECO 1's and ECO 2's, and the compact's, their common parts, the locked limits and the pending list |
+| `handoff/` | the committed hand-off views: abstract LEF, timing models, pin table (release 1.3's; the compact's in `handoff/compact/`) |
 | `doc/` | the specification, the interface, the integration notes and the design review record |
 | `runs/` | the run table, the run records and excerpts of sign-off reports |
