@@ -117,9 +117,10 @@ Closed:
 - `signoff/pending` is empty, and the project has no `tb/pending`: the
   locked list's row for the compact is dropped, since nothing of it is
   open.
-- CI (`.ci/run`) on a fresh clone of commit af25c7f with an empty HOME: 27
-  steps passed, 0 failed, in 24 minutes (1,443 s) on this machine, with a
-  clean-clone flow running on other cores beside it. The simulations and
+- CI (`.ci/run`) on a fresh clone of commit ef1f69d with an empty HOME: 32
+  steps passed, 0 failed, in 19 minutes (1,152 s) on this machine, with the
+  compact derivative's flow, early sign-off, route check and equivalence on
+  cores 8 to 14 beside release 1.1's flow and the ECOs. The simulations and
   the early sign-off runs go in the background beside the flow (design
   review K5).
 
