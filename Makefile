@@ -10,6 +10,9 @@ STAGES := flow/stages
 # The compact derivative (JCR_LAYOUT=compact, release 1.4) is a second layout of release 1.3's function: the
 # RTL with eco/eco1's and then eco/eco2's patches, in a copy of its own, built from synthesis in a smaller
 # outline at the 1.41 GHz grade. Release 1.3's layouts are built as before.
+#
+# The compact's low-power revision (JCR_LAYOUT=compact_lp, release 1.5) takes the compact's floorplan, place
+# guide and settings, and its copy of the RTL takes eco/lowpower's patch after ECO 2's.
 JCR_ECO ?=
 export JCR_ECO
 JCR_LAYOUT ?=
@@ -21,10 +24,12 @@ VARIANT := $(JCR_ECO)$(JCR_LAYOUT)
 ECO_CHAIN_eco1 := eco1
 ECO_CHAIN_eco2 := eco1 eco2
 ECO_CHAIN_compact := eco1 eco2
+ECO_CHAIN_compact_lp := eco1 eco2 lowpower
 ECO_PARENT_eco1 := build/$(DESIGN)
 ECO_PARENT_eco2 := build/$(DESIGN)_eco1
 BASE_BUILD := $(if $(JCR_ECO),$(ECO_PARENT_$(JCR_ECO)),build/$(DESIGN))
 BUILD := build/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
+LAYOUT_FILES := $(if $(JCR_LAYOUT),_compact)
 LOGS := $(BUILD)/logs
 SOURCE := $(BUILD)/src
 
@@ -61,7 +66,7 @@ $(LOGS):
 $(BUILD)/synth.v: $(RTL) tools/synth.tcl flow/jcr/setup.tcl $(SDC) | $(LOGS)
 	$(SYNTH_RUN) $(BUILD) > $(LOGS)/synth.log 2>&1
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAGES)/floorplan.tcl flow/jcr/floorplan$(if $(JCR_LAYOUT),_$(JCR_LAYOUT)).tcl \
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAGES)/floorplan.tcl flow/jcr/floorplan$(LAYOUT_FILES).tcl \
     flow/lib/floorplan_outline.tcl flow/lib/floorplan_grid.tcl \
     $(SETUP) $(SDC)
 	$(PNR_RUN) $(STAGES)/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
@@ -71,7 +76,7 @@ $(BUILD)/scan_swap.odb: $(BUILD)/floorplan.odb $(STAGES)/scan_swap.tcl flow/lib/
 	$(PNR_RUN) $(STAGES)/scan_swap.tcl > $(LOGS)/scan_swap.log 2>&1
 
 $(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb $(STAGES)/global_place.tcl \
-    flow/jcr/place_guide$(if $(JCR_LAYOUT),_$(JCR_LAYOUT)).tcl
+    flow/jcr/place_guide$(LAYOUT_FILES).tcl
 	$(PNR_RUN) $(STAGES)/global_place.tcl > $(LOGS)/global_place.log 2>&1
 
 # Hook stage: chains stitched by the flops' places from the first global placement

@@ -18,13 +18,20 @@ if {[info exists ::env(JCR_ECO)] && $::env(JCR_ECO) ne ""} {
 # The compact derivative (release 1.4, JCR_LAYOUT=compact): release 1.3's function, the RTL with ECO 1's and
 # ECO 2's patches in a copy of its own, laid out from synthesis in a 10% smaller outline and closed at the
 # 1.41 GHz grade, whose period its constraints take unless a grade is given.
+# The low-power revision of the compact (release 1.5, JCR_LAYOUT=compact_lp) takes the compact's layout and
+# settings, with eco/lowpower's patch applied after ECO 2's in its own copy.
 set layout base
+set clock_gate_count 6
 if {[info exists ::env(JCR_LAYOUT)] && $::env(JCR_LAYOUT) ne ""} {
-    if {$::env(JCR_LAYOUT) ne "compact"} {
-        error "unknown layout '$::env(JCR_LAYOUT)': compact"
+    if {$::env(JCR_LAYOUT) ni {compact compact_lp}} {
+        error "unknown layout '$::env(JCR_LAYOUT)': compact or compact_lp"
     }
     set layout compact
-    set build_dir build/${design}_compact
+    set build_dir build/${design}_$::env(JCR_LAYOUT)
+    if {$::env(JCR_LAYOUT) eq "compact_lp"} {
+        # A gate for each coefficient bank and one for the capture macros
+        set clock_gate_count 15
+    }
     set rtl_files [lsort [glob $build_dir/src/rtl/*.sv]]
     if {![info exists ::env(JCR_GRADE)]} {
         set ::env(JCR_GRADE) 1410
