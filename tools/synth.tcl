@@ -32,8 +32,8 @@ read_sdc -read_dir /opt/signoff $flow_sdc
 # Clock gates and synchronizers
 # The always-open root gate of clk_core would otherwise be removed as a constant.
 set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
-if {[llength $clock_gates] != 6} {
-    error "expected 6 clock gates, found [llength $clock_gates]"
+if {[llength $clock_gates] != $clock_gate_count} {
+    error "expected $clock_gate_count clock gates, found [llength $clock_gates]"
 }
 set_dont_touch $clock_gates
 
