@@ -976,13 +976,22 @@ buffer's two columns (capture0 over capture2 in MY, capture1 over capture3
 in R0), facing the centre channel cc. The other sides stand back to back
 0.54 um apart, and the outermost backs face the west and east die edges.
 That gives 14 pin edges into 7 gaps (design review C1), which the floorplan
-check counts.
+check enforces along with each channel's width below.
 
 The macros take 200.64 um of the width. The rest is shared out as five
 channels of 9.326 um (the four lane channels and the centre, each facing
 about 530 macro pins) and two stack channels of 8.126 um (about 300 pins),
 with six back gaps of 0.54 um. With halos of 2 um each side, a lane channel
-keeps 5.3 um of rows. Every macro's foot stands at y = 47.22 um, so the
+keeps 5.3 um of rows. The floorplan script steps each west-side macro one
+site into its column and puts both macros on the 0.054 um site grid, which
+takes one to three sites from each planned width. The channels as built,
+which the floorplan check holds to within 0.1 um:
+
+======= ======= ======= ======= ======= ======= ======= =======
+channel ch0     s01     ch1     cc      ch2     s23     ch3
+======= ======= ======= ======= ======= ======= ======= =======
+um      9.254   8.056   9.200   9.200   9.254   8.056   9.200
+======= ======= ======= ======= ======= ======= ======= ======= Every macro's foot stands at y = 47.22 um, so the
 band is 86.16 um tall (two 42 um macros and their 2.16 um gap) and leaves a
 south band of rows 44.14 um tall over the full width.
 

@@ -23,6 +23,22 @@ COMPACT_ORIENTATIONS = ("N", "FN")
 # that the compact floorplan script accepts. Its stack channels are planned at 8.126 um.
 CHANNEL_ROWS = 3.0
 
+# Macro band: fourteen columns whose pin edges face seven channels, each with its width as the specification
+# gives it (as built on the site grid) and the macros either side of it
+COMPACT_COLUMNS = 14
+COMPACT_FACES = 14
+COMPACT_GAPS = 7
+COMPACT_CHANNELS = [
+    ("ch0", 9.254, r"u_coef0/u_bank_a_wide/", r"u_coef0/u_bank_b_wide/"),
+    ("s01", 8.056, r"u_coef0/u_bank_[ab]_narrow/", r"u_coef1/u_bank_[ab]_narrow/"),
+    ("ch1", 9.200, r"u_coef1/u_bank_a_wide/", r"u_coef1/u_bank_b_wide/"),
+    ("cc", 9.200, r"u_cal/u_capture[02]/", r"u_cal/u_capture[13]/"),
+    ("ch2", 9.254, r"u_coef2/u_bank_a_wide/", r"u_coef2/u_bank_b_wide/"),
+    ("s23", 8.056, r"u_coef2/u_bank_[ab]_narrow/", r"u_coef3/u_bank_[ab]_narrow/"),
+    ("ch3", 9.200, r"u_coef3/u_bank_a_wide/", r"u_coef3/u_bank_b_wide/"),
+]
+CHANNEL_TOLERANCE = 0.1
+
 
 def bus(name, width, first=0):
     return [f"{name}[{bit}]" for bit in range(first, first + width)]
@@ -542,6 +558,7 @@ def check_compact_macros(report, blocks, core_box, masters, settings, dbu):
     faces = set()
     gaps = set()
     narrowest = None
+    facing = {}
     for name, (left, bottom, right, top) in boxes.items():
         component = placed[name]
         if component["orient"] not in ("N", "S", "FN", "FS"):
@@ -563,6 +580,7 @@ def check_compact_macros(report, blocks, core_box, masters, settings, dbu):
             if distance < free:
                 free, blocker = distance, other
         faces.add((column_of[name], side))
+        facing[name] = (side, free)
         gaps.add((front, front + free) if side == "east" else (front - free, front))
         if narrowest is None or free < narrowest[0]:
             narrowest = (free, name)
@@ -573,6 +591,33 @@ def check_compact_macros(report, blocks, core_box, masters, settings, dbu):
              f"of rows)"
     if narrowest:
         detail += f", the least {narrowest[0] / dbu:.3f} um in front of {narrowest[1]}"
+
+    # Counts and channel widths, ahead of the faces' own faults
+    band = []
+    for found, wanted, label in ((len(columns), COMPACT_COLUMNS, "columns"), (len(faces), COMPACT_FACES, "pin edges"),
+                                 (len(gaps), COMPACT_GAPS, "gaps")):
+        if found != wanted:
+            band.append(f"{found} {label}, needs {wanted}")
+    widths = []
+    for channel, wanted, *sides in COMPACT_CHANNELS:
+        fronts = []
+        for pattern, side in zip(sides, ("east", "west")):
+            macros = [name for name in boxes if re.match(pattern, name)]
+            if not macros:
+                band.append(f"channel {channel}: no placed macro matches {pattern}")
+            for name in macros:
+                if name not in facing or facing[name][0] != side:
+                    band.append(f"channel {channel}: {name} does not face it")
+                else:
+                    fronts.append(facing[name][1] / dbu)
+        if not fronts:
+            continue
+        width = min(fronts)
+        widths.append(f"{channel} {width:.3f}")
+        if abs(width - wanted) > CHANNEL_TOLERANCE + 1e-9:
+            band.append(f"channel {channel} {width:.3f} um wide, needs {wanted:.3f} +/- {CHANNEL_TOLERANCE} um")
+    detail += f"; channels {', '.join(widths)} um, each within {CHANNEL_TOLERANCE} um of its width"
+    faults = band + faults
     report.result("macro faces", bool(boxes) and not faults, detail + (": " + "; ".join(faults) if faults else ""))
 
 

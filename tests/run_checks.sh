@@ -120,8 +120,31 @@ if [ "$layout" = compact ]; then
     ' "$placed_def" "$placed_def" >"$scratch/stacks.def"
     facing='u_coef0/u_bank_b_narrow/u_macro FN pins east, 0\.[0-9]+ um free up to u_coef1/u_bank_a_wide/u_macro'
     facing+='; u_coef1/u_bank_b_narrow/u_macro N pins west, 0\.[0-9]+ um free up to u_coef0/u_bank_b_wide/u_macro'
-    expect_failure floorplan-stacks-swapped "^FAIL macro faces: .*: $facing\$" \
+    expect_failure floorplan-stacks-swapped "^FAIL macro faces: .*[:;] $facing\$" \
         "${check[@]}" --placed "$scratch/stacks.def" --settings flow/jcr/setup.tcl
+
+    # Lane 1's stack 1 um west into the stack channel s01, which leaves it 1 um narrower but still over the
+    # 7 um that a pin edge needs. The cells in the channel are left unplaced, because the moved column's
+    # halo would cover some of them and fail the halo item as well.
+    awk '
+        BEGIN { stack["u_coef1\\/u_bank_a_narrow\\/u_macro"]; stack["u_coef1\\/u_bank_b_narrow\\/u_macro"] }
+        $1 == "COMPONENTS" || $1 == "END" { components = $1 == "COMPONENTS" }
+        NR == FNR {
+            if (components && $2 == "u_coef1\\/u_bank_b_narrow\\/u_macro") { west = $7; foot = $8 }
+            next
+        }
+        components && $1 == "-" && ($2 in stack) { sub(/\( -?[0-9]+ /, "( " $7 - 1000 " ") }
+        components && $1 == "-" && $3 !~ /^fakeram/ {
+            for (field = 4; field < NF; field++)
+                if ($field == "PLACED" || $field == "FIXED") break
+            x = $(field + 2); y = $(field + 3)
+            if (field < NF && x >= west - 10000 && x < west && y >= foot - 2270) $0 = "    - " $2 " " $3 " ;"
+        }
+        { print }
+    ' "$placed_def" "$placed_def" >"$scratch/channel.def"
+    expect_failure floorplan-channel-narrow \
+        '^FAIL macro faces: .*: channel s01 7\.[0-9]+ um wide, needs 8\.056 \+/- 0\.1 um$' \
+        "${check[@]}" --placed "$scratch/channel.def" --settings flow/jcr/setup.tcl
 
     # Lane 0's bank A wide macro upside down, its pins still facing the lane channel
     sed -E 's/^( *- u_coef0\\\/u_bank_a_wide\\\/[^ ]+ fakeram_256x128 .*\) )FN ;/\1S ;/' "$placed_def" \
