@@ -86,8 +86,24 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(STAGES)/scan_stitch.tcl fl
 $(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(STAGES)/place.tcl $(if $(JCR_LAYOUT),flow/jcr/spare_cells.tcl flow/lib/eco_place.tcl)
 	$(PNR_RUN) $(STAGES)/place.tcl > $(LOGS)/place.log 2>&1
 
+ifeq ($(JCR_LAYOUT),compact_lp)
+# The revision takes the compact's placement and clock tree, with a clock gate in place of each macro's leaf
+# buffer and the repair after it. Its own synthesis serves the sign-off and the equivalence check.
+COMPACT := build/$(DESIGN)_compact
+
+$(COMPACT)/cts.odb: FORCE
+	$(MAKE) JCR_LAYOUT=compact cts
+
+$(BUILD)/cts.odb: $(COMPACT)/cts.odb $(BUILD)/synth.v $(STAGES)/macro_gates.tcl flow/jcr/macro_gates.tcl \
+    flow/lib/eco_place.tcl $(SETUP) $(SDC) | $(LOGS)
+	$(PNR_RUN) $(STAGES)/macro_gates.tcl > $(LOGS)/macro_gates.log 2>&1
+else
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAGES)/cts.tcl flow/jcr/clock.tcl
 	$(PNR_RUN) $(STAGES)/cts.tcl > $(LOGS)/cts.log 2>&1
+endif
+
+.PHONY: FORCE
+FORCE:
 
 $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(STAGES)/global_route.tcl
 	$(PNR_RUN) $(STAGES)/global_route.tcl > $(LOGS)/global_route.log 2>&1
@@ -238,6 +254,18 @@ views-check-bad: $(foreach grade,$(VIEW_GRADES),$(VIEWS)/jcr_$(grade)_func_SS.sd
 	        $(MODEL_CHECK)/model_$${grade}_FF_as_SS.txt; test $$? -eq 1 || exit 1; \
 	done
 
+# The low-power revision must drop into a chip closed on the compact's committed views: the same pin table and
+# abstract, and timing models within 5 ps with clock pin loads within 10%
+DROPIN_REFERENCE := handoff/compact
+.PHONY: dropin-check dropin-check-bad
+dropin-check: $(VIEWS)/jcr.lef $(VIEWS)/pins.csv $(VIEWS)/jcr_1410_SS.lib $(VIEWS)/jcr_1410_FF.lib tests/check_dropin.py
+	@test "$(JCR_LAYOUT)" = compact_lp || { echo "dropin-check: give JCR_LAYOUT=compact_lp"; exit 1; }
+	python3 tests/check_dropin.py $(DROPIN_REFERENCE) $(VIEWS)
+
+# The check on the committed views against themselves, and on copies with one pin and one arc moved
+dropin-check-bad: tests/check_dropin.py tests/run_dropin_bad.sh
+	bash tests/run_dropin_bad.sh $(DROPIN_REFERENCE)
+
 # The release's sign-off, rebuilt from a clean checkout: release 1.1's layout, ECO 1 on it and ECO 2 on ECO 1's,
 # the compact derivative, the views of both handed-off layouts, the command for both grades of ECO 2's layout
 # and for the compact, and the own checks on both layouts
@@ -284,7 +312,10 @@ signoff-pair:
 own-checks: $(BUILD)/final.gds
 	$(MAKE) clock-report CLOCK_STAGE=final
 	python3 tests/check_vt_share.py $(BUILD)/final.def
-ifeq ($(JCR_ECO),)
+ifeq ($(JCR_LAYOUT),compact_lp)
+	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh $(COMPACT)/scan_swap.def $(BUILD)/cts.def $(BUILD)/cts.v \
+	    $(COMPACT)/scan_chains.txt
+else ifeq ($(JCR_ECO),)
 	$(if $(JCR_LAYOUT),SCAN_UNCHAINED='spare_*') bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def \
 	    $(BUILD)/place.v $(BUILD)/scan_chains.txt
 else
@@ -319,7 +350,9 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	exit $$status
 
 # Pictures of the floorplan, the placement and the routed block, and the routed cells coloured by unit
-ifeq ($(JCR_ECO),)
+ifeq ($(JCR_LAYOUT),compact_lp)
+pictures: $(BUILD)/pictures/final.png $(BUILD)/pictures/units.png
+else ifeq ($(JCR_ECO),)
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png \
     $(BUILD)/pictures/units.png
 else
@@ -363,8 +396,10 @@ equiv: $(BUILD)/final.odb
 
 # Constraints and taps of the placed design, before routing
 EARLY_CONFIG := $(DESIGN)$(if $(JCR_LAYOUT),_$(JCR_LAYOUT))
-early: $(BUILD)/place.odb
-	$(SIGNOFF) run signoff/$(EARLY_CONFIG).toml --early $(BUILD)/place.def --out build/signoff/$(EARLY_CONFIG).early
+# The revision's placed design is its clock tree stage, the compact's placement with the macros' gates.
+EARLY_STAGE := $(if $(filter compact_lp,$(JCR_LAYOUT)),cts,place)
+early: $(BUILD)/$(EARLY_STAGE).odb
+	$(SIGNOFF) run signoff/$(EARLY_CONFIG).toml --early $(BUILD)/$(EARLY_STAGE).def --out build/signoff/$(EARLY_CONFIG).early
 
 ci:
 	bash tests/ci.sh

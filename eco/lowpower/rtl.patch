@@ -1,60 +1,77 @@
 --- a/rtl/cal_engine.sv
 +++ b/rtl/cal_engine.sv
-@@ -138,6 +138,7 @@
-     logic [255:0]      capture_rdata;
-     logic              capture_ce;
-     logic              capture_we;
-+    logic              capture_macro_clk;
- 
-     // Update pass
-     logic              read_live;
-@@ -273,8 +274,18 @@
-     assign capture_we = capture_write & ~core_rst;
+@@ -274,39 +274,47 @@
      assign capture_wdata = {74'd0, record};
  
-+    // The capture macros are clocked only on the clk_quarter edges where they are enabled, and on every edge
-+    // while the core reset is asserted, as the engine gate is, and in scan shift. A macro does nothing on an
-+    // edge with its chip enable low.
-+    clock_gate u_capture_macro_gate (
-+        .clk         (quarter_clk),
-+        .enable      (capture_ce | core_rst),
-+        .test_enable (scan_en),
-+        .gated_clk   (capture_macro_clk)
-+    );
-+
      sram_256x64 u_capture0 (
 -        .clk   (quarter_clk),
-+        .clk   (capture_macro_clk),
-         .ce    (capture_ce),
-         .we    (capture_we),
-         .addr  (capture_address),
-@@ -283,7 +294,7 @@
+-        .ce    (capture_ce),
+-        .we    (capture_we),
+-        .addr  (capture_address),
+-        .wdata (capture_wdata[63:0]),
+-        .rdata (capture_rdata[63:0])
++        .clk     (quarter_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (capture_ce),
++        .we      (capture_we),
++        .addr    (capture_address),
++        .wdata   (capture_wdata[63:0]),
++        .rdata   (capture_rdata[63:0])
      );
  
      sram_256x64 u_capture1 (
 -        .clk   (quarter_clk),
-+        .clk   (capture_macro_clk),
-         .ce    (capture_ce),
-         .we    (capture_we),
-         .addr  (capture_address),
-@@ -292,7 +303,7 @@
+-        .ce    (capture_ce),
+-        .we    (capture_we),
+-        .addr  (capture_address),
+-        .wdata (capture_wdata[127:64]),
+-        .rdata (capture_rdata[127:64])
++        .clk     (quarter_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (capture_ce),
++        .we      (capture_we),
++        .addr    (capture_address),
++        .wdata   (capture_wdata[127:64]),
++        .rdata   (capture_rdata[127:64])
      );
  
      sram_256x64 u_capture2 (
 -        .clk   (quarter_clk),
-+        .clk   (capture_macro_clk),
-         .ce    (capture_ce),
-         .we    (capture_we),
-         .addr  (capture_address),
-@@ -301,7 +312,7 @@
+-        .ce    (capture_ce),
+-        .we    (capture_we),
+-        .addr  (capture_address),
+-        .wdata (capture_wdata[191:128]),
+-        .rdata (capture_rdata[191:128])
++        .clk     (quarter_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (capture_ce),
++        .we      (capture_we),
++        .addr    (capture_address),
++        .wdata   (capture_wdata[191:128]),
++        .rdata   (capture_rdata[191:128])
      );
  
      sram_256x64 u_capture3 (
 -        .clk   (quarter_clk),
-+        .clk   (capture_macro_clk),
-         .ce    (capture_ce),
-         .we    (capture_we),
-         .addr  (capture_address),
+-        .ce    (capture_ce),
+-        .we    (capture_we),
+-        .addr  (capture_address),
+-        .wdata (capture_wdata[255:192]),
+-        .rdata (capture_rdata[255:192])
++        .clk     (quarter_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (capture_ce),
++        .we      (capture_we),
++        .addr    (capture_address),
++        .wdata   (capture_wdata[255:192]),
++        .rdata   (capture_rdata[255:192])
+     );
+ 
+     // Engine clock
 --- a/rtl/coef_bank.sv
 +++ b/rtl/coef_bank.sv
 @@ -10,6 +10,7 @@
@@ -65,71 +82,79 @@
      input  logic [7:0]         row_phase,
      input  logic               bank_sel,
      input  logic               window_valid,
-@@ -41,6 +42,7 @@
-     logic         lane_ce;
-     logic [1:0]   lane_target;
+@@ -111,40 +112,48 @@
  
-+    logic [1:0]       bank_clk;
-     logic [1:0]       bank_active;
-     logic [1:0]       engine_owns;
-     logic [1:0]       bank_ce;
-@@ -109,9 +111,28 @@
-         end
-     end
- 
-+    // Bank clocks
-+    // A bank's macros are clocked only on the edges where the bank is enabled, which is every edge for the
-+    // active bank and the engine's accesses for the shadow bank. Each gate is open while the core reset is
-+    // asserted, as the unit gates are, and in scan shift. A macro does nothing on an edge with its chip
-+    // enable low, so the banks store and read as they did on the free-running clock.
-+    clock_gate u_bank_a_gate (
-+        .clk         (core_clk),
-+        .enable      (bank_ce[0] | core_rst),
-+        .test_enable (scan_en),
-+        .gated_clk   (bank_clk[0])
-+    );
-+
-+    clock_gate u_bank_b_gate (
-+        .clk         (core_clk),
-+        .enable      (bank_ce[1] | core_rst),
-+        .test_enable (scan_en),
-+        .gated_clk   (bank_clk[1])
-+    );
-+
      // Bank A
      sram_256x128 u_bank_a_wide (
 -        .clk   (core_clk),
-+        .clk   (bank_clk[0]),
-         .ce    (bank_ce[0]),
-         .we    (bank_we[0]),
-         .addr  (bank_addr[0]),
-@@ -120,7 +141,7 @@
+-        .ce    (bank_ce[0]),
+-        .we    (bank_we[0]),
+-        .addr  (bank_addr[0]),
+-        .wdata (lane_wdata[127:0]),
+-        .rdata (a_wide_rdata)
++        .clk     (core_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (bank_ce[0]),
++        .we      (bank_we[0]),
++        .addr    (bank_addr[0]),
++        .wdata   (lane_wdata[127:0]),
++        .rdata   (a_wide_rdata)
      );
  
      sram_256x32 u_bank_a_narrow (
 -        .clk   (core_clk),
-+        .clk   (bank_clk[0]),
-         .ce    (bank_ce[0]),
-         .we    (bank_we[0]),
-         .addr  (bank_addr[0]),
-@@ -130,7 +151,7 @@
+-        .ce    (bank_ce[0]),
+-        .we    (bank_we[0]),
+-        .addr  (bank_addr[0]),
+-        .wdata ({4'b0000, lane_wdata[155:128]}),
+-        .rdata (a_narrow_rdata)
++        .clk     (core_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (bank_ce[0]),
++        .we      (bank_we[0]),
++        .addr    (bank_addr[0]),
++        .wdata   ({4'b0000, lane_wdata[155:128]}),
++        .rdata   (a_narrow_rdata)
+     );
  
      // Bank B
      sram_256x128 u_bank_b_wide (
 -        .clk   (core_clk),
-+        .clk   (bank_clk[1]),
-         .ce    (bank_ce[1]),
-         .we    (bank_we[1]),
-         .addr  (bank_addr[1]),
-@@ -139,7 +160,7 @@
+-        .ce    (bank_ce[1]),
+-        .we    (bank_we[1]),
+-        .addr  (bank_addr[1]),
+-        .wdata (lane_wdata[127:0]),
+-        .rdata (b_wide_rdata)
++        .clk     (core_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (bank_ce[1]),
++        .we      (bank_we[1]),
++        .addr    (bank_addr[1]),
++        .wdata   (lane_wdata[127:0]),
++        .rdata   (b_wide_rdata)
      );
  
      sram_256x32 u_bank_b_narrow (
 -        .clk   (core_clk),
-+        .clk   (bank_clk[1]),
-         .ce    (bank_ce[1]),
-         .we    (bank_we[1]),
-         .addr  (bank_addr[1]),
+-        .ce    (bank_ce[1]),
+-        .we    (bank_we[1]),
+-        .addr  (bank_addr[1]),
+-        .wdata ({4'b0000, lane_wdata[155:128]}),
+-        .rdata (b_narrow_rdata)
++        .clk     (core_clk),
++        .rst     (core_rst),
++        .scan_en (scan_en),
++        .ce      (bank_ce[1]),
++        .we      (bank_we[1]),
++        .addr    (bank_addr[1]),
++        .wdata   ({4'b0000, lane_wdata[155:128]}),
++        .rdata   (b_narrow_rdata)
+     );
+ 
+     assign a_row = {a_narrow_rdata[27:0], a_wide_rdata};
 --- a/rtl/jcr.sv
 +++ b/rtl/jcr.sv
 @@ -169,6 +169,7 @@
@@ -164,3 +189,114 @@
          .row_phase    (lane_phase[3]),
          .bank_sel     (bank_sel),
          .window_valid (window_valid),
+--- a/rtl/sram_256x128.sv
++++ b/rtl/sram_256x128.sv
+@@ -1,6 +1,8 @@
+ // Single-port 256-word SRAM, 128 bits wide
+ module sram_256x128 (
+     input  logic         clk,
++    input  logic         rst,
++    input  logic         scan_en,
+     input  logic         ce,
+     input  logic         we,
+     input  logic [7:0]   addr,
+@@ -8,12 +10,24 @@
+     output logic [127:0] rdata
+ );
+ 
++    logic macro_clk;
++
++    // The macro is clocked only on the edges where it is enabled, and on every edge while the reset is
++    // asserted, as the unit gates are, and in scan shift. It does nothing on an edge with its chip enable
++    // low, so it stores and reads as it did on the free-running clock.
++    clock_gate u_gate (
++        .clk         (clk),
++        .enable      (ce | rst),
++        .test_enable (scan_en),
++        .gated_clk   (macro_clk)
++    );
++
+     fakeram_256x128 u_macro (
+         .rd_out  (rdata),
+         .addr_in (addr),
+         .we_in   (we),
+         .wd_in   (wdata),
+-        .clk     (clk),
++        .clk     (macro_clk),
+         .ce_in   (ce)
+     );
+ 
+--- a/rtl/sram_256x32.sv
++++ b/rtl/sram_256x32.sv
+@@ -1,6 +1,8 @@
+ // Single-port 256-word SRAM, 32 bits wide
+ module sram_256x32 (
+     input  logic         clk,
++    input  logic         rst,
++    input  logic         scan_en,
+     input  logic         ce,
+     input  logic         we,
+     input  logic [7:0]   addr,
+@@ -8,12 +10,24 @@
+     output logic [31:0] rdata
+ );
+ 
++    logic macro_clk;
++
++    // The macro is clocked only on the edges where it is enabled, and on every edge while the reset is
++    // asserted, as the unit gates are, and in scan shift. It does nothing on an edge with its chip enable
++    // low, so it stores and reads as it did on the free-running clock.
++    clock_gate u_gate (
++        .clk         (clk),
++        .enable      (ce | rst),
++        .test_enable (scan_en),
++        .gated_clk   (macro_clk)
++    );
++
+     fakeram7_256x32 u_macro (
+         .rd_out  (rdata),
+         .addr_in (addr),
+         .we_in   (we),
+         .wd_in   (wdata),
+-        .clk     (clk),
++        .clk     (macro_clk),
+         .ce_in   (ce)
+     );
+ 
+--- a/rtl/sram_256x64.sv
++++ b/rtl/sram_256x64.sv
+@@ -1,6 +1,8 @@
+ // Single-port 256-word SRAM, 64 bits wide
+ module sram_256x64 (
+     input  logic         clk,
++    input  logic         rst,
++    input  logic         scan_en,
+     input  logic         ce,
+     input  logic         we,
+     input  logic [7:0]   addr,
+@@ -8,12 +10,24 @@
+     output logic [63:0] rdata
+ );
+ 
++    logic macro_clk;
++
++    // The macro is clocked only on the edges where it is enabled, and on every edge while the reset is
++    // asserted, as the unit gates are, and in scan shift. It does nothing on an edge with its chip enable
++    // low, so it stores and reads as it did on the free-running clock.
++    clock_gate u_gate (
++        .clk         (clk),
++        .enable      (ce | rst),
++        .test_enable (scan_en),
++        .gated_clk   (macro_clk)
++    );
++
+     fakeram_256x64 u_macro (
+         .rd_out  (rdata),
+         .addr_in (addr),
+         .we_in   (we),
+         .wd_in   (wdata),
+-        .clk     (clk),
++        .clk     (macro_clk),
+         .ce_in   (ce)
+     );
+ 

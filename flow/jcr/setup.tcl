@@ -29,8 +29,9 @@ if {[info exists ::env(JCR_LAYOUT)] && $::env(JCR_LAYOUT) ne ""} {
     set layout compact
     set build_dir build/${design}_$::env(JCR_LAYOUT)
     if {$::env(JCR_LAYOUT) eq "compact_lp"} {
-        # A gate for each coefficient bank and one for the capture macros
-        set clock_gate_count 15
+        # A gate in each of the 20 SRAM wrappers, added to the compact's clock tree
+        set clock_gate_count 26
+        set base_build_dir build/${design}_compact
     }
     set rtl_files [lsort [glob $build_dir/src/rtl/*.sv]]
     if {![info exists ::env(JCR_GRADE)]} {
