@@ -18,6 +18,10 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
 TIMER ?= sta
 TIMER_RUN = taskset -c $(PNR_CPUS) $(TIMER) -no_init -exit
 
+# Workload activity for the power estimate: poppy runs a bench test on the RTL and writes SAIF, on the router's
+# cores.
+ACTIVITY_SIM = taskset -c $(PNR_CPUS) tools/activity_sim.sh
+
 # Equivalence: eqcheck proves the final netlist against gatesyn's reference of the RTL, on the router's cores.
 EQUIV_RUN = taskset -c $(PNR_CPUS) tools/equiv.sh
 
