@@ -43,7 +43,7 @@ endif
 SETUP := flow/jcr/setup.tcl flow/lib/flow.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks signoff-pair pictures doc-pictures pin-table clock-report route-check equiv early ci signoff signoff-previous clean-flow
+.PHONY: all flow synth floorplan place cts global_route route eco eco-source eco-model final gds views own-checks signoff-pair pictures doc-pictures pin-table clock-report route-check equiv early power-estimate power-estimate-bad ci signoff signoff-previous clean-flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -86,21 +86,8 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(STAGES)/scan_stitch.tcl fl
 $(BUILD)/place.odb: $(BUILD)/scan_stitch.odb $(STAGES)/place.tcl $(if $(JCR_LAYOUT),flow/jcr/spare_cells.tcl flow/lib/eco_place.tcl)
 	$(PNR_RUN) $(STAGES)/place.tcl > $(LOGS)/place.log 2>&1
 
-ifeq ($(JCR_LAYOUT),compact_lp)
-# The revision takes the compact's placement and clock tree, with a clock gate in place of each macro's leaf
-# buffer and the repair after it. Its own synthesis serves the sign-off and the equivalence check.
-COMPACT := build/$(DESIGN)_compact
-
-$(COMPACT)/cts.odb: FORCE
-	$(MAKE) JCR_LAYOUT=compact cts
-
-$(BUILD)/cts.odb: $(COMPACT)/cts.odb $(BUILD)/synth.v $(STAGES)/macro_gates.tcl flow/jcr/macro_gates.tcl \
-    flow/lib/eco_place.tcl $(SETUP) $(SDC) | $(LOGS)
-	$(PNR_RUN) $(STAGES)/macro_gates.tcl > $(LOGS)/macro_gates.log 2>&1
-else
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAGES)/cts.tcl flow/jcr/clock.tcl
 	$(PNR_RUN) $(STAGES)/cts.tcl > $(LOGS)/cts.log 2>&1
-endif
 
 .PHONY: FORCE
 FORCE:
@@ -115,7 +102,18 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(STAGES)/detail_route.tcl
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAGES)/eco.tcl flow/jcr/eco.tcl
 	$(PNR_RUN) $(STAGES)/eco.tcl > $(LOGS)/eco.log 2>&1
 
-ifeq ($(JCR_ECO),)
+ifeq ($(JCR_LAYOUT),compact_lp)
+# The revision is the compact's routed layout with a clock gate in place of each macro's leaf buffer and only
+# the changed nets routed again. Its own synthesis serves the sign-off and the equivalence check.
+COMPACT := build/$(DESIGN)_compact
+
+$(COMPACT)/final.odb: FORCE
+	$(MAKE) JCR_LAYOUT=compact final
+
+$(BUILD)/final.odb: $(COMPACT)/final.odb $(BUILD)/synth.v $(STAGES)/macro_gates.tcl flow/jcr/macro_gates.tcl \
+    flow/lib/eco_place.tcl $(SETUP) $(SDC) | $(LOGS)
+	$(PNR_RUN) $(STAGES)/macro_gates.tcl > $(LOGS)/macro_gates.log 2>&1
+else ifeq ($(JCR_ECO),)
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAGES)/finish.tcl
 	$(PNR_RUN) $(STAGES)/finish.tcl > $(LOGS)/finish.log 2>&1
 else ifeq ($(JCR_ECO),eco2)
@@ -267,17 +265,25 @@ dropin-check-bad: tests/check_dropin.py tests/run_dropin_bad.sh
 	bash tests/run_dropin_bad.sh $(DROPIN_REFERENCE)
 
 # The release's sign-off, rebuilt from a clean checkout: release 1.1's layout, ECO 1 on it and ECO 2 on ECO 1's,
-# the compact derivative, the views of both handed-off layouts, the command for both grades of ECO 2's layout
-# and for the compact, and the own checks on both layouts
+# the compact derivative and its low-power revision, the views of the handed-off layouts, the command for both
+# grades of ECO 2's layout, for the compact and for the revision, and the own checks on those layouts, with
+# the revision's drop-in check, gate assertions' bad case and four-state reset check
 signoff: flow
 	$(MAKE) JCR_ECO=eco1 final
 	$(MAKE) JCR_ECO=eco2 flow views
 	$(MAKE) JCR_LAYOUT=compact flow views
-	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco2 $(DESIGN)_1600_eco2 $(DESIGN)_compact"
+	$(MAKE) JCR_LAYOUT=compact_lp flow views
+	$(MAKE) signoff-pair PAIR="$(DESIGN)_eco2 $(DESIGN)_1600_eco2 $(DESIGN)_compact $(DESIGN)_compact_lp"
 	$(MAKE) JCR_ECO=eco2 own-checks
 	$(MAKE) JCR_ECO=eco2 views-check-bad
 	$(MAKE) JCR_LAYOUT=compact own-checks
 	$(MAKE) JCR_LAYOUT=compact views-check-bad
+	$(MAKE) JCR_LAYOUT=compact_lp own-checks
+	$(MAKE) JCR_LAYOUT=compact_lp views-check-bad
+	$(MAKE) JCR_LAYOUT=compact_lp dropin-check
+	$(MAKE) dropin-check-bad
+	bash tests/run_gate_checks_bad.sh
+	bash tests/run_reset_xcheck.sh build/jcr_compact_lp/src/design.json
 
 # The second target: release 1.1's and ECO 1's configurations, whose inputs are unchanged since release 1.2,
 # with the own checks on both layouts and the bad cases of the RTL checks
@@ -313,8 +319,8 @@ own-checks: $(BUILD)/final.gds
 	$(MAKE) clock-report CLOCK_STAGE=final
 	python3 tests/check_vt_share.py $(BUILD)/final.def
 ifeq ($(JCR_LAYOUT),compact_lp)
-	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh $(COMPACT)/scan_swap.def $(BUILD)/cts.def $(BUILD)/cts.v \
-	    $(COMPACT)/scan_chains.txt
+	SCAN_UNCHAINED='spare_*' bash tests/run_checks.sh $(COMPACT)/scan_swap.def $(BUILD)/final.def \
+	    $(BUILD)/final_cells.v $(COMPACT)/scan_chains.txt
 else ifeq ($(JCR_ECO),)
 	$(if $(JCR_LAYOUT),SCAN_UNCHAINED='spare_*') bash tests/run_checks.sh $(BUILD)/scan_swap.def $(BUILD)/place.def \
 	    $(BUILD)/place.v $(BUILD)/scan_chains.txt
@@ -388,6 +394,7 @@ $(VIEWS)/pins.csv: $(BUILD)/final.odb flow/pin_table.py
 route-check: $(BUILD)/final.gds tests/route_nets.tcl tests/check_route.py
 	$(PNR_RUN) tests/route_nets.tcl > $(LOGS)/route_nets.log 2>&1
 	python3 tests/check_route.py $(BUILD) $(if $(JCR_ECO),--route-log logs/$(if $(filter eco2,$(JCR_ECO)),eco_route.log,eco_change.log) \
+	    --corners reports/final.corners.txt) $(if $(filter compact_lp,$(JCR_LAYOUT)),--route-log logs/macro_gates.log \
 	    --corners reports/final.corners.txt)
 
 # Equivalence of the final netlist with the RTL
@@ -396,10 +403,41 @@ equiv: $(BUILD)/final.odb
 
 # Constraints and taps of the placed design, before routing
 EARLY_CONFIG := $(DESIGN)$(if $(JCR_LAYOUT),_$(JCR_LAYOUT))
-# The revision's placed design is its clock tree stage, the compact's placement with the macros' gates.
-EARLY_STAGE := $(if $(filter compact_lp,$(JCR_LAYOUT)),cts,place)
+# The revision's placed design is its final one, the compact's layout with the macros' gates.
+EARLY_STAGE := $(if $(filter compact_lp,$(JCR_LAYOUT)),final,place)
 early: $(BUILD)/$(EARLY_STAGE).odb
 	$(SIGNOFF) run signoff/$(EARLY_CONFIG).toml --early $(BUILD)/$(EARLY_STAGE).def --out build/signoff/$(EARLY_CONFIG).early
+
+# Power of a stage (STAGE: place, cts, global_route, route or final) at the typical corner, with the activity of
+# the testbench's workload simulated on the layout's own copy of the RTL and the macro figures of its limits
+STAGE ?= final
+POWER := $(BUILD)/power
+POWER_GRADE ?= 1410
+POWER_DESIGN := $(if $(VARIANT),$(SOURCE)/design.json,design.json)
+POWER_LIMITS := signoff/$(EARLY_CONFIG).limits.toml
+POWER_MODELS := $(sort $(wildcard sim/*.v)) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+POWER_RUN = JCR_GRADE=$(POWER_GRADE) STAGE=$(STAGE) MACRO_LIMITS=$(POWER_LIMITS) $(PNR_RUN) $(STAGES)/power_estimate.tcl
+
+$(POWER)/workload/activity.tsv: $(POWER_DESIGN) $(if $(VARIANT),,$(wildcard rtl/*.sv tb/*.sv)) $(POWER_MODELS) \
+    flow/workload_activity.py tools/activity_sim.sh | $(LOGS)
+	python3 flow/workload_activity.py $(POWER_DESIGN) $(POWER)/workload --sim "$(ACTIVITY_SIM)" \
+	    --models $(POWER_MODELS) > $(LOGS)/workload_activity.log 2>&1 || { cat $(LOGS)/workload_activity.log; exit 1; }
+
+power-estimate: $(BUILD)/$(STAGE).odb $(POWER)/workload/activity.tsv $(STAGES)/power_estimate.tcl flow/lib/activity.tcl \
+    $(SETUP) $(SDC) $(POWER_LIMITS)
+	rm -f $(POWER)/$(STAGE).txt
+	status=0; $(POWER_RUN) > $(LOGS)/power_estimate_$(STAGE).log 2>&1 || status=1; \
+	if [ -f $(POWER)/$(STAGE).txt ]; then cat $(POWER)/$(STAGE).txt; else tail -n 5 $(LOGS)/power_estimate_$(STAGE).log; fi; \
+	exit $$status
+
+# The estimate from an activity table without the MAC lanes' registers must refuse a figure.
+power-estimate-bad: $(BUILD)/$(STAGE).odb $(POWER)/workload/activity.tsv $(STAGES)/power_estimate.tcl
+	grep -v '^u_mac' $(POWER)/workload/activity.tsv > $(POWER)/workload/activity_bad.tsv
+	rm -f $(POWER)/bad.txt
+	ACTIVITY=$(POWER)/workload/activity_bad.tsv REPORT=$(POWER)/bad.txt $(POWER_RUN) \
+	    > $(LOGS)/power_estimate_bad.log 2>&1; test $$? -ne 0
+	grep '^FAIL' $(POWER)/bad.txt
+
 
 ci:
 	bash tests/ci.sh

@@ -15,12 +15,15 @@ design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 design["model"] = patched(design["model"])
 
-# Tests that the patches add to the bench, one plusarg line each, and the bench's time in seconds
+# Tests that the patches add to the bench, one plusarg line each, the bench's time in seconds, and files
+# that the patches add to the design, as paths inside the copy
 for tests in sys.argv[2:]:
     for line in open(tests):
         line = line.strip()
         if line.startswith("seconds "):
             design["bench"]["seconds"] = int(line.split()[1])
+        elif line.startswith("file "):
+            design["files"].append(f"{source_dir}/{line.split()[1]}")
         elif line and not line.startswith("#"):
             design["bench"]["plusargs"].append(line)
 

@@ -143,6 +143,13 @@ set hold_setup_margin 20
 set eco_setup_margin 25
 set eco_hold_margin 10
 
+# Power estimate
+# The RTL holds each clock gate cell in the clock_gate wrapper, and the simulation names the wrapper's nets, so
+# the gate's pins take their activity from these ports.
+set clock_gate_ports {GCLK gated_clk ENA enable SE test_enable CLK clk}
+# Slew at the clock pins before the tree is built, the median at the registers of the compact's built trees
+set clock_sink_slew 22
+
 # Finish
 # Plain fillers of every flavour, because each gap takes the flavour of its neighbours. Decap cells placed
 # after routing can break spacing to the wires.

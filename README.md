@@ -282,6 +282,7 @@ made by the flow.
     make JCR_LAYOUT=compact flow views  # the compact derivative from synthesis, and its views
     make signoff      # rebuild the layouts, the whole sign-off of ECO 2's two configurations and the compact's, and the own checks on both layouts
     make signoff-previous  # the whole sign-off of release 1.1's and ECO 1's configurations and the own checks on their layouts
+    make JCR_LAYOUT=compact power-estimate STAGE=cts  # the compact's power after the clock tree, on the workload
 
 `make ci` runs the model's tests, the sign-off function checks (lock,
 design, bench, coverage, mutants), the divider-phase and four-state reset
@@ -314,6 +315,25 @@ only, and the LEF, two timing models and pin table are committed in
 `handoff/compact/`.
 `doc/integration.rst` gives what each view serves, the pin order, clocks,
 resets, port budgets and the exception list.
+
+## Power estimate
+
+`make power-estimate STAGE=place` (or `cts`, `global_route`, `route`,
+`final`, with `JCR_LAYOUT` or `JCR_ECO` as for the flow) gives the power of
+a stage's database at the typical corner in about a minute, simulation
+included. The testbench's workload runs on the layout's own copy of the
+RTL, and the simulated activity over the workload's window goes onto every
+register, port, clock gate and macro pin and along the clock trees. Gate
+outputs between them follow a clock-cycle model of their own. Parasitics
+are estimated before routing and extracted after it, and each macro
+carries the figure of the layout's locked limits. The estimate refuses a
+figure when the simulation gives under 90% of the register clock pins,
+register outputs or macro pins, which `make power-estimate-bad` shows.
+The report is `build/jcr_compact/power/STAGE.txt` (for the compact), with
+a table of every instance beside it, and the simulation's files are in
+`power/workload/`. On the compact's routed layout the estimate is
+139.3 mW against the sign-off's 138.5 mW (run r20). The simulator's and
+the router's part are described under Power estimate in the notes in `tools/`.
 
 ## Layout of the repository
 
