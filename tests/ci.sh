@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: function, own checks, the flow to GDS with its checks and the early sign-off, ECO 1
-# on that layout as far as its routed database, ECO 2 on ECO 1's, and the compact derivative
+# on that layout as far as its routed database, ECO 2 on ECO 1's, the compact derivative and its low-power
+# revision
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -80,15 +81,27 @@ signoff_step() {
 step model python3 -m pytest -q tests/test_model.py
 step vectors python3 model/make_vectors.py --check
 step path-classes-cases bash tests/run_path_classes_cases.sh
+step dropin-cases make dropin-check-bad
+step lp-source make JCR_LAYOUT=compact_lp eco-source
 background_steps \
     function "signoff_step signoff/jcr.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants" \
     divider-phase "bash tests/run_divider_phase.sh" \
     copy-checks-bad "bash tests/run_copy_checks_bad.sh" \
     reset-xcheck "bash tests/run_reset_xcheck.sh"
-# The compact derivative builds from its own copy of the patched RTL on the other cores, beside the rest.
+# The low-power revision's bench with its gate assertions, their bad case and its four-state reset check
+background_steps \
+    lp-function "signoff_step signoff/jcr_compact_lp.toml build/signoff/ci-lp-function --only lock,design,bench" \
+    lp-reset-xcheck "bash tests/run_reset_xcheck.sh build/jcr_compact_lp/src/design.json" \
+    gate-checks-bad "bash tests/run_gate_checks_bad.sh"
+# The compact derivative builds from its own copy of the patched RTL on the other cores, beside the rest, and
+# its low-power revision is made on its routed layout.
 background_steps \
     compact-source "make JCR_LAYOUT=compact eco-source" \
     compact-flow "make JCR_LAYOUT=compact gds PNR_CPUS=8-14" \
+    lp-flow "make JCR_LAYOUT=compact_lp gds PNR_CPUS=8-14" \
+    lp-route "make JCR_LAYOUT=compact_lp route-check PNR_CPUS=8-14" \
+    lp-equiv "make JCR_LAYOUT=compact_lp equiv PNR_CPUS=8-14" \
+    lp-early "signoff_step signoff/jcr_compact_lp.toml build/signoff/ci-early-lp --early build/jcr_compact_lp/final.def" \
     compact-early "signoff_step signoff/jcr_compact.toml build/signoff/ci-early-compact --early build/jcr_compact/place.def" \
     compact-route "make JCR_LAYOUT=compact route-check PNR_CPUS=8-14" \
     compact-equiv "make JCR_LAYOUT=compact equiv PNR_CPUS=8-14"

@@ -1,14 +1,23 @@
-# Clock gates of the SRAM macros in the low-power revision, put into the compact's clock tree
+# Clock gates of the SRAM macros in the low-power revision, put into the compact's routed layout
 #
-# In the compact each macro has a leaf buffer of its own. Its gate takes that buffer's place, input net and
-# output net, so that the macro keeps about the compact's clock arrival and the rest of the tree, the port
-# registers' branches included, stays as the compact built it. Of the strong gate cells, the one that brings
-# the macro's early clock arrival closest to the compact's is kept. Early arrivals are the fast corner's,
-# and the late arrival at a gated pin would count the enable's path.
+# In the compact each macro has a leaf buffer of its own. Its gate takes that buffer's input and output nets,
+# in a filler gap beside it, so that the macro keeps about the compact's clock arrival and the rest of the
+# tree, the port registers' branches included, stays as the compact routed it. The gate cell is ICGx5 in
+# LVT: its clock pin loads the tree net above as lightly as the leaf buffer did, and it needs 46 ps of
+# enable and test enable setup at SS. ICGx8DC brought the macros' clocks within 3 ps of the compact's but
+# loaded the nets above with 4 fF more, which moved port registers' clocks by 3.9 ps; its RVT version needs
+# 114 to 135 ps of setup, which the capture buffer's chip enable met by 1 ps. Each wrapper's enable is an OR
+# of the macro's chip enable, taken at the macro, and the core reset. The gates take the core reset and
+# scan_en through trees of their own, from the reset register's output and the scan_en port's buffer, with a
+# buffer for each unit's gates: tapped further down, the two nets' copies slowed thousands of paths, the
+# test enable's setup was missed by 70 ps, and the scan_en port's setup arc grew by 6 ps.
 
-set gate_masters {ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+set gate_master ICGx5_ASAP7_75t_L
 set enable_master OR2x2_ASAP7_75t_R
-set port_shift_limit 2.0
+set root_masters {reset INVx8_ASAP7_75t_L scan_en BUFx12f_ASAP7_75t_L}
+set copy_master BUFx6f_ASAP7_75t_L
+set port_shift_limit 5.0
+set port_slack_limit 5.0
 
 set macros {}
 foreach lane {0 1 2 3} {
@@ -20,57 +29,6 @@ foreach lane {0 1 2 3} {
 }
 foreach index {0 1 2 3} {
     lappend macros u_cal/u_capture$index/u_macro
-}
-
-# Nets that carry a signal through buffers and inverters from its source net: {net inverted} pairs
-proc signal_copies {source} {
-    set copies [list [list $source 0]]
-    set seen [dict create [$source getName] 1]
-    for {set index 0} {$index < [llength $copies]} {incr index} {
-        lassign [lindex $copies $index] net inverted
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $cell]} {
-                set flip 0
-            } elseif {[string match INV* $cell]} {
-                set flip 1
-            } else {
-                continue
-            }
-            foreach output [[$iterm getInst] getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                set next [$output getNet]
-                if {[dict exists $seen [$next getName]]} continue
-                dict set seen [$next getName] 1
-                lappend copies [list $next [expr {$inverted ^ $flip}]]
-            }
-        }
-    }
-    return $copies
-}
-
-# The copy of a signal of the wanted polarity whose driver lies nearest to (x, y)
-proc nearest_copy {copies inverted x y} {
-    set best ""
-    set best_distance ""
-    foreach copy $copies {
-        lassign $copy net polarity
-        if {$polarity != $inverted} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [eco_center [$iterm getInst]] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "no copy of polarity $inverted among [llength $copies] nets"
-    }
-    return $best
 }
 
 proc driver_of {net} {
@@ -100,8 +58,39 @@ if {[llength $port_clocks] < [llength $data_ports]} {
     error "found [llength $port_clocks] port registers for [llength $data_ports] ports"
 }
 
+# Late (the slow corner's) and early (the fast corner's) clock arrival at each port register
 proc port_arrivals {} {
-    lmap pin $::port_clocks { get_property [get_pins $pin] arrival_min_rise }
+    set arrivals {}
+    foreach pin $::port_clocks {
+        lappend arrivals [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] arrival_min_rise]
+    }
+    return $arrivals
+}
+
+# Slack of every data port, setup and hold, rise and fall: the port arcs of the timing models move with it
+set data_port_list [get_ports -filter "direction != inout" *]
+proc port_slacks {} {
+    set slacks {}
+    foreach port $::data_port_list {
+        if {[get_full_name $port] in {clk_core pclk}} continue
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend slacks [list [get_full_name $port] $property [get_property $port $property]]
+        }
+    }
+    return $slacks
+}
+
+proc port_slack_change {baseline} {
+    set worst {0.0 none}
+    foreach before $baseline after [port_slacks] {
+        lassign $before name property old
+        set new [lindex $after 2]
+        if {$old eq "" || $new eq "" || abs($old) > 1e20 || abs($new) > 1e20} continue
+        if {abs($new - $old) > [lindex $worst 0]} {
+            set worst [list [expr {abs($new - $old)}] "$name $property [format %.1f $old] to [format %.1f $new] ps"]
+        }
+    }
+    return $worst
 }
 
 proc port_shift {baseline} {
@@ -116,17 +105,50 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Reset and test enable
-# The core reset register has only an inverted output, so its true copies lie behind an odd number of
-# inverters.
-set reset_copies [signal_copies [eco_pin_net [eco_inst u_clkgen/core_rst\$_DFFE_PP_] QN]]
-set scan_copies [signal_copies [[$block findBTerm scan_en] getNet]]
-
-estimate_parasitics -placement
+# The core reset register has only an inverted output, so the reset's root is an inverter beside it.
+set roots {}
+set reset_register [eco_inst u_clkgen/core_rst\$_DFFE_PP_]
+set scan_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+foreach {kind source pin} [list reset $reset_register QN scan_en $scan_buffer Y] {
+    lassign [eco_center $source] x y
+    set root [eco_place_cell macro_gate_${kind}_root [dict get $root_masters $kind] $x $y]
+    eco_connect $root A [eco_pin_net $source $pin]
+    set net [eco_net macro_gate_$kind]
+    eco_connect $root Y $net
+    dict set roots $kind $net
+}
 set port_baseline [port_arrivals]
+set port_slack_baseline [port_slacks]
+
+# A buffer of the reset and one of scan_en for each unit's gates, at the middle of its macros' leaf buffers
+set units {}
+foreach macro $macros {
+    dict lappend units [lindex [split $macro /] 0] $macro
+}
+set unit_nets {}
+dict for {unit members} $units {
+    set xs {}
+    set ys {}
+    foreach macro $members {
+        lassign [eco_center [[driver_of [eco_pin_net [eco_inst $macro] clk]] getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    foreach kind {reset scan_en} {
+        set buffer [eco_place_cell $unit/macro_gate_${kind}_buffer $copy_master $x $y]
+        eco_connect $buffer A [dict get $roots $kind]
+        set net [eco_net $unit/macro_gate_$kind]
+        eco_connect $buffer Y $net
+        dict set unit_nets $unit $kind $net
+    }
+}
 
 set gate_report {}
 foreach macro $macros {
     set wrapper [file dirname $macro]
+    set unit [lindex [split $macro /] 0]
     set inst [eco_inst $macro]
     set leaf_net [eco_pin_net $inst clk]
     set leaf [[driver_of $leaf_net] getInst]
@@ -137,50 +159,18 @@ foreach macro $macros {
     set target [get_property [get_pins $macro/clk] arrival_min_rise]
     lassign [eco_center $leaf] x y
     set leaf_name [$leaf getName]
+    eco_free_cell $leaf
 
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_masters 0]] $wrapper/u_gate/u_cell]
-    set enable [odb::dbInst_create $block [[ord::get_db] findMaster $enable_master] $wrapper/u_gate/_02_]
-    foreach new [list $cell $enable] {
-        $new setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $new setPlacementStatus PLACED
-        lappend ::macro_gate_cells $new
-    }
-    odb::dbInst_destroy $leaf
-
+    set cell [eco_place_cell $wrapper/u_gate/u_cell $gate_master $x $y]
+    set enable [eco_place_cell $wrapper/u_gate/_02_ $enable_master $x $y]
     set enable_net [eco_net $wrapper/u_gate/_01_]
     eco_connect $enable A [eco_pin_net $inst ce_in]
-    eco_connect $enable B [nearest_copy $reset_copies 1 $x $y]
+    eco_connect $enable B [dict get $unit_nets $unit reset]
     eco_connect $enable Y $enable_net
     eco_connect $cell ENA $enable_net
-    eco_connect $cell SE [nearest_copy $scan_copies 0 $x $y]
+    eco_connect $cell SE [dict get $unit_nets $unit scan_en]
     eco_connect $cell CLK $tap
     eco_connect $cell GCLK $leaf_net
-
-    # The gate cell closest to the compact's arrival that keeps the port registers', else the one that moves
-    # them least
-    set best ""
-    foreach master $gate_masters {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $macro/clk] arrival_min_rise]
-        set shift [port_shift $port_baseline]
-        set cost [expr {$shift > $port_shift_limit ? 1000.0 + $shift : abs($arrival - $target)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $master
-            set best_cost $cost
-            set best_arrival $arrival
-            set best_shift $shift
-        }
-    }
-    $cell swapMaster [[ord::get_db] findMaster $best]
-    lappend gate_report [format "%-36s %-24s for %-24s early arrival %.1f ps (compact %.1f), ports %.2f ps" \
-        $macro $best $leaf_name $best_arrival $target $best_shift]
-}
-puts [join $gate_report \n]
-
-estimate_parasitics -placement
-set shift [port_shift $port_baseline]
-lappend gate_report [format "port registers (%d): early arrival moved up to %.2f ps" [llength $port_clocks] $shift]
-if {$shift > $port_shift_limit} {
-    error [format "the gates moved the port registers' clock arrival by %.2f ps" $shift]
+    lappend ::eco_changed_nets $leaf_net
+    lappend gate_report [list $macro $leaf_name $target]
 }

@@ -152,6 +152,7 @@ proc eco_setup {filler_master} {
     set ::eco_prefix eco
     set ::eco_added {}
     set ::eco_removed_fillers {}
+    set ::eco_removed_cells {}
     eco_filler_runs
 }
 
@@ -183,6 +184,7 @@ proc eco_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType SIGNAL
     lappend ::eco_changed_nets $net
+    lappend ::eco_new_nets $net
     return $net
 }
 
@@ -223,4 +225,20 @@ proc eco_reach {net x y reach buffer_master} {
         set ::eco_far_copies($net) $copy
     }
     return $::eco_far_copies($net)
+}
+
+# Takes a placed cell out and fills its sites, so that its gap can take a new cell
+proc eco_free_cell {inst} {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box xMax] [$box yMin]] x0 x1 y
+    set orient [$inst getOrient]
+    lappend ::eco_removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    for {set site $x0} {$site < $x1} {incr site $::eco_site_width} {
+        set filler [odb::dbInst_create [ord::get_db_block] $::eco_filler_master "FILLER_ECO_[incr ::eco_filler_count]"]
+        $filler setOrient $orient
+        $filler setLocation $site $y
+        $filler setPlacementStatus PLACED
+    }
+    eco_filler_runs
 }
