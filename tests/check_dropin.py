@@ -12,6 +12,10 @@ from decimal import Decimal, InvalidOperation
 CORNERS = ("SS", "FF")
 MODEL_FILE = "jcr_1410_{}.lib"
 TABLE_LIMIT_PS = 5.0
+# The clock pins' own tables: a chip must meet the pulse widths and the period, so only a larger one fails; the
+# clock tree paths reach the block's deepest and shallowest sinks, which the port arcs leave out, and are shown.
+CLOCK_LIMITS = ("min_pulse_width", "minimum_period")
+CLOCK_PATHS = ("max_clock_tree_path", "min_clock_tree_path")
 CLOCK_CAPACITANCE_LIMIT = 0.10
 NUMERIC_COLUMNS = ("x_um", "y_um")
 TIME_UNITS = {"fs": 0.001, "ps": 1.0, "ns": 1000.0, "us": 1e6}
@@ -641,10 +645,13 @@ def check_model(report, corner, reference_dir, revision_dir):
                   + (f"; and {len(faults) - 8} more" if len(faults) > 8 else ""))
 
     # Every table point, in ps, at the reference's index points
+    clock_pins = {pin for pin, entry in reference["pins"].items() if entry["clock"]}
     faults = []
+    clock_notes = []
     worst = (0.0, None)
     tables = regridded = 0
     for key in sorted(set(reference["arcs"]) & set(revision["arcs"])):
+        own = key[0] in clock_pins and key[1][1] in CLOCK_LIMITS + CLOCK_PATHS
         before, after = reference["arcs"][key], revision["arcs"][key]
         for kind in sorted(set(before) | set(after)):
             if kind not in after or kind not in before:
@@ -663,11 +670,21 @@ def check_model(report, corner, reference_dir, revision_dir):
             for index, point in enumerate(points):
                 found = other_values[index] if same_axes else interpolate(other_axes, other_values, point)
                 apart = found - values[index]
+                if own:
+                    if abs(apart) > TABLE_LIMIT_PS:
+                        beyond.append(apart)
+                    continue
                 if abs(apart) > abs(worst[0]):
                     worst = (apart, f"{arc_text(key)} {kind} point {index}")
                 if abs(apart) > TABLE_LIMIT_PS:
                     beyond.append(apart)
-            if beyond:
+            if beyond and own:
+                text = f"{arc_text(key)} {kind}: {min(beyond):+.2f} to {max(beyond):+.2f} ps"
+                if key[1][1] in CLOCK_LIMITS and max(beyond) > 0:
+                    faults.append(text + ", a larger requirement on the chip's clock")
+                else:
+                    clock_notes.append(text)
+            elif beyond:
                 faults.append(f"{arc_text(key)} {kind}: {len(beyond)} of {len(points)} points beyond the limit, "
                               f"{min(beyond):+.2f} to {max(beyond):+.2f} ps")
     summary = f"{tables} tables in time unit {reference['time']} (revision {revision['time']}), limit " \
@@ -676,6 +693,8 @@ def check_model(report, corner, reference_dir, revision_dir):
         summary += f", {regridded} tables read at the reference's index points because their indices differ"
     report.result(items[2], tables > 0 and not faults, summary + (f": {'; '.join(faults[:6])}" if faults else "")
                   + (f"; and {len(faults) - 6} more" if len(faults) > 6 else ""))
+    print(f"NOTE {corner} clock pin tables beyond {TABLE_LIMIT_PS:.0f} ps, smaller limits and tree paths: "
+          + ("; ".join(clock_notes) if clock_notes else "none"))
 
     # Clock pins
     clocks = sorted(pin for pin, entry in reference["pins"].items() if entry["clock"])

@@ -10,7 +10,8 @@
 # of the macro's chip enable, taken at the macro, and the core reset. The gates take the core reset and
 # scan_en through trees of their own, from the reset register's output and the scan_en port's buffer, with a
 # buffer for each unit's gates: tapped further down, the two nets' copies slowed thousands of paths, the
-# test enable's setup was missed by 70 ps, and the scan_en port's setup arc grew by 6 ps.
+# test enable's setup was missed by 70 ps, and the scan_en port's setup arc grew by 6 ps. ICGx8DC in LVT
+# also raised the clock pin's low pulse width in the timing models by 31 to 37 ps.
 
 set gate_master ICGx5_ASAP7_75t_L
 set enable_master OR2x2_ASAP7_75t_R
@@ -108,7 +109,21 @@ set dbu [$block getDbUnitsPerMicron]
 # The core reset register has only an inverted output, so the reset's root is an inverter beside it.
 set roots {}
 set reset_register [eco_inst u_clkgen/core_rst\$_DFFE_PP_]
+# The scan_en root hangs on the first strong buffer after the port: on the port's own hold buffer it slowed
+# every scan_en path by 7 ps, and the port's setup arc grew by 12 ps.
 set scan_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+while {![string match {BUFx1[26]*} [[$scan_buffer getMaster] getName]]} {
+    set next {}
+    foreach iterm [[eco_pin_net $scan_buffer Y] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} {
+        error "no strong buffer on scan_en after [$scan_buffer getName]"
+    }
+    set scan_buffer $next
+}
 foreach {kind source pin} [list reset $reset_register QN scan_en $scan_buffer Y] {
     lassign [eco_center $source] x y
     set root [eco_place_cell macro_gate_${kind}_root [dict get $root_masters $kind] $x $y]
