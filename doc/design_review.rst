@@ -173,16 +173,18 @@ in a 10% smaller outline, was reviewed before its floorplan was written.
 ==== ======================================================= ======== ============================================================= ===========================
 id   failing case                                            severity fix                                                           covered by
 ==== ======================================================= ======== ============================================================= ===========================
-C1   The macro band has 14 pin edges and only 12 gap sides   high     Seven gaps: each lane's 256x128 pair faces its lane channel,  floorplan check (each pin
-     for them to face, so two columns press their pins                the 256x32 stacks of lanes 0 and 1, and of 2 and 3, face a    edge faces a gap of at
-     against another macro's back                                     shared channel, the capture columns face the centre channel,  least 7 um; bad cases: a
-                                                                      and the outer backs face the die edges. The specification     turned macro, swapped
-                                                                      counts 14 faces                                               stacks); routing and
+C1   The macro band has 14 pin edges and only 12 gap sides   high     Seven gaps: each lane's 256x128 pair faces its lane channel,  floorplan check (14
+     for them to face, so two columns press their pins                the 256x32 stacks of lanes 0 and 1, and of 2 and 3, face a    columns, 14 faces, 7 gaps,
+     against another macro's back                                     shared channel, the capture columns face the centre channel,  each channel's width
+                                                                      and the outer backs face the die edges. The specification     within 0.1 um; bad cases:
+                                                                      counts 14 faces and gives each channel's width                a turned macro, swapped
+                                                                                                                                    stacks, a channel 1 um
+                                                                                                                                    narrower); routing and
                                                                                                                                     sign-off of the compact
 C2   The compact's IR limit was 3%, above the block's        high     The locked limit is 1.93%, and the M7 straps stand at 10.8    the compact's sign-off IR
      published 1.93% share                                            um instead of 21.6 um over the denser band                    check
 C3   The south band's centre cannot hold the calibration     high     The band is sliced from the units' measured areas on release  placement trial of run r18
-     engine, so lanes 1 and 2 lose their place under their           1.3's layout; the centre slice is about 90 um wide, held by   (coefficient word per
+     engine, so lanes 1 and 2 lose their place under their            1.3's layout. The centre slice is about 90 um wide, held by   (coefficient word per
      banks                                                            the place guide without fences                                lane); the sign-off's
                                                                                                                                     setup check
 C4   The area goal alone lets a 2.5:1 outline pass           low      A locked goal on die width over height, 1.99 to 2.01          the compact's sign-off
@@ -191,5 +193,39 @@ C4   The area goal alone lets a 2.5:1 outline pass           low      A locked g
 C5   The latency goal allows 12 cycles, where the receiver   low      The compact's locked goal is exactly 10                       the compact's sign-off
      is matched to exactly 10                                                                                                       bench goal
 C6   The compact's 69% starting utilization is not the       low      The specification and the README say that 62% belongs to the  floorplan check's report
-     requirements' 62%                                                released outline and the compact's figure is recorded        of the figure
+     requirements' 62%                                                released outline and the compact's figure is recorded         of the figure
 ==== ======================================================= ======== ============================================================= ===========================
+
+Low-power revision
+------------------
+
+The plan for the compact's low-power revision of release 1.5 was reviewed
+before any change was made to it.
+
+==== ======================================================= ======== ============================================================= ===========================
+id   failing case                                            severity fix                                                           covered by
+==== ======================================================= ======== ============================================================= ===========================
+L1   Clock power recovered on the tree's trunk moves the     high     The revision keeps the compact's clock trees. Each macro's    the gate stage's own check
+     port registers' clock arrival by tens of ps, so a chip           gate takes the place of that macro's own leaf buffer, below   (port registers' clocks
+     closed on the compact's models fails with the                    the port groups' branch points. A drop-in check compares the  and every data port's slack
+     revision while pins and outline still match                      revision's views with the compact's                           within 5 ps); drop-in
+                                                                                                                                    check with bad cases of a
+                                                                                                                                    moved pin and an arc moved
+                                                                                                                                    by 10 ps
+L2   At four samples a cycle nearly every datapath register  high     Every lever got an estimate in mW from the compact's          run r20 (breakdown and
+     loads on every edge, so register-bank gating reaches             per-instance power first. The macros' clock pins (34.1 mW     estimates); the revision's
+     a few hundred registers and cannot give 13.9 mW                  on the idle shadow banks and capture buffer) were the only    sign-off power check
+                                                                      lever that reached the goal
+L3   A gate opened by the write enable alone misses the      high     Each gate is open while the core reset is asserted. An        gate assertions in the
+     synchronous reset, so a register keeps its value                 assertion compares the gate's opening with the macro's whole  locked bench's twelve runs;
+     through a reset                                                  load condition of the released RTL, reset included            bad case of a gate without
+                                                                                                                                    its reset term; four-state
+                                                                                                                                    reset check on the
+                                                                                                                                    revision
+L4   Hold has no margin in the flow, while every lever       high     The flow-to-sign-off hold difference at FF was measured on    run r20 (hold difference);
+     spends hold                                                      the compact's layout (at most 1.24 ps), and the revision      the revision's flow and
+                                                                      keeps at least 4.2 ps at FF in both modes                     sign-off hold at FF
+L5   The release counts seven configurations where there     high     The sign-off targets judge eight, jcr_compact_lp among them,  make signoff and make
+     are eight                                                        and the README gives each configuration's target and time     signoff-previous
+==== ======================================================= ======== ============================================================= ===========================
+

@@ -7,7 +7,9 @@ beside the views: how each view was made and what it serves, the outline
 and supplies, the pin order, clocks, resets, port budgets, the through-bus,
 the timing exceptions, and what was not checked. The block comes in two
 speed grades of one layout, 1.41 GHz and 1.6 GHz, with one GDS for both, and
-from release 1.4 also as a compact layout at 1.41 GHz (section Release 1.4: the compact derivative).
+from release 1.4 also as a compact layout at 1.41 GHz (section Release 1.4: the compact derivative),
+which release 1.5 revises for power with the same views at its ports
+(section Release 1.5: the compact's low-power revision).
 Release 1.3 hands over release 1.1's layout (commit 1bf1910, run r14) as
 changed by ECO 1 (release 1.2) and then by ECO 2 in metal alone. Figures of
 run r14 are release 1.1's, and those of the later releases stand beside them
@@ -182,6 +184,41 @@ a compact and a release 1.3 corrector cannot be abutted bit for bit.
 (``jcr_1410_SS.lib``, ``jcr_1410_FF.lib``) and pin table (``pins.csv``).
 The sign-off configuration ``signoff/jcr_compact.toml`` proves them equal
 to the ones just built. The views are made and checked as release 1.3's.
+
+Release 1.5: the compact's low-power revision
+---------------------------------------------
+
+Release 1.5 is a revision of the compact that draws less power on the
+workload and drops into a chip built around the compact's views without
+change: the same die, pins, pin shapes and layers, obstruction layers,
+supply pins and port timing. It is signed off at 1.41 GHz only. Inside,
+each SRAM wrapper clocks its macro through a clock gate opened by the
+macro's chip enable (specification, Low-power revision of the compact), in
+place of the macro's leaf buffer of the compact's clock tree. Every other
+cell, wire and tree branch is the compact's, and 72 nets are routed again.
+
+``make JCR_LAYOUT=compact_lp views`` writes its views into
+``build/jcr_compact_lp/views``, and ``handoff/compact_lp/`` holds its
+abstract, timing models at SS and FF and pin table. The sign-off
+configuration ``signoff/jcr_compact_lp.toml`` proves them equal to the ones
+just built, and ``make JCR_LAYOUT=compact_lp dropin-check`` compares them
+with the compact's committed views:
+
+================================== ======================== ========================================
+compared with handoff/compact/     limit                    revision (run r21)
+================================== ======================== ========================================
+pin table, abstract outline, pins  equal                    equal
+obstruction layers                 the same layers          the same (shapes differ where wires moved)
+port arcs of the timing models     within 5 ps              2.4 ps at SS, 1.1 ps at FF at most
+clock pin capacitance              within 10%               equal
+clock pulse widths and period      no larger requirement    pulse widths equal, period 8 ps smaller
+clock tree paths                   shown                    deepest sink 17 ps later at SS, 7 ps at
+                                                            FF (a capture macro behind its gate)
+================================== ======================== ========================================
+
+A chip closed on the compact's models keeps its timing with the revision's.
+Its clock tree, if built again, sees a deepest internal sink 17 ps later at
+SS, which no port register follows.
 
 Outline and supplies
 --------------------

@@ -654,7 +654,9 @@ array on an unknown address or write enable. They are named to sign-off as
 the macros' models. Timing figures that rest on the macros' views are
 estimates.
 
-The coefficient macros stay on clk_core in both roles. The engine drives
+In the low-power revision (release 1.5) each wrapper clocks its macro
+through a clock gate enabled by the chip enable (section Low-power revision
+of the compact). The coefficient macros stay on clk_core in both roles. The engine drives
 the shadow bank's address, data, write enable and chip enable from
 clk_quarter registers placed in the lane, and reads it back into
 clk_quarter registers there. These registers hold their values for a whole
@@ -991,7 +993,9 @@ which the floorplan check holds to within 0.1 um:
 channel ch0     s01     ch1     cc      ch2     s23     ch3
 ======= ======= ======= ======= ======= ======= ======= =======
 um      9.254   8.056   9.200   9.200   9.254   8.056   9.200
-======= ======= ======= ======= ======= ======= ======= ======= Every macro's foot stands at y = 47.22 um, so the
+======= ======= ======= ======= ======= ======= ======= =======
+
+Every macro's foot stands at y = 47.22 um, so the
 band is 86.16 um tall (two 42 um macros and their 2.16 um gap) and leaves a
 south band of rows 44.14 um tall over the full width.
 
@@ -1063,6 +1067,142 @@ Spare cells follow section Spare cells. In the compact they are placed by
 the flow, after legal placement and before the clock tree, in the free
 sites nearest their grid points, and are fixed there. The rule gives 57
 clusters, 684 cells, in this layout.
+
+Low-power revision of the compact
+---------------------------------
+
+Release 1.5 is a revision of the compact that draws less power on the
+testbench's sustained workload, with the same function, outline, pins and
+port timing, so that a chip built around the compact's abstract and timing
+models takes it without change. The goal is at most 124.6 mW on the
+workload, 10% under the compact's 138.5 mW (run r19), measured as for the
+compact: func mode, the typical corner, the workload window, zero-delay
+toggles and the macro figures of the locked limits added to each macro.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We summed the sign-off's per-instance power of the compact (run r19's
+layout, ``flow/power_breakdown.py``) by class, by unit and by kind of cell.
+
+================ ========== ==================================================
+class            mW         notes
+================ ========== ==================================================
+macro            102.6      35.6 added by the limits, 67.0 in the macro views
+sequential       14.3       8,753 registers
+combinational    16.4
+clock            5.3        355 tree buffers and 6 clock gates
+total            138.5      internal 85.0, switching 15.3, leakage 2.6
+================ ========== ==================================================
+
+The macro class is not the fixed 35.6 mW that the requirements' per-macro
+figures add. The macro views charge 1.345 pJ to every edge of the clock pin,
+whatever the chip enable does. That is 3.79 mW for each coefficient macro
+at 1.41 GHz and 0.95 mW for each capture macro at clk_quarter, 67.0 mW for
+the twenty, against 2.6 mW of their leakage. On the workload the active
+banks are read on every edge, while the shadow banks (8 macros) and the
+capture buffer (4 macros) have their chip enables low through the whole
+window, so 34.1 mW of clock-pin energy buys nothing.
+
+=================== ====== ======= =======================================
+kind                cells  mW      share
+=================== ====== ======= =======================================
+macros              20     102.6   74.1%
+registers           8,753  14.3    10.3%
+logic               39,585 13.9    10.0%
+clock buffers       355    5.2     3.8%
+repair buffers      4,924  2.4     1.7%
+hold buffers        4,946  0.2     0.1%
+=================== ====== ======= =======================================
+
+By unit, each coefficient bank unit carries 23.5 mW (15.6 of it its four
+macros' views and 7.4 the added figures), the calibration engine 10.9 mW,
+each multiplier lane 4.8 to 4.9 mW, the sample window 3.7 mW and the clock
+trees and port buffers at the top 8.5 mW.
+
+Levers
+~~~~~~
+
+Each lever got an estimate from the same table before the first attempt:
+
+========================================== ========= ===========================================
+lever                                      mW        from
+========================================== ========= ===========================================
+gate the clocks of macros whose chip       34.1      8 shadow-bank macros at 3.79 mW, 4 capture
+enable is low                                        macros at 0.95 mW
+gate registers that hold in the window     at most   5,010 registers whose outputs never toggle
+                                           3.3       (register file 0.64, each lane's engine
+                                                     port 0.43, calibration engine 0.44)
+clock tree: fewer levels, RVT buffers      about 1   of 5.2 mW in 355 buffers
+power recovery in sizing                   under 0.5 of 2.4 mW in repair buffers
+datapath activity                          none      no unit and cause found in the 13.9 mW of
+                                                     logic
+========================================== ========= ===========================================
+
+Only the first lever reaches the 13.9 mW that the goal asks, so it was the
+one tried.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (sram_256x128, sram_256x32, sram_256x64) now clocks its
+macro through a clock gate, the same wrapper the unit gates use. The gate
+is enabled by the macro's chip enable or the reset of its domain (core_rst
+in both units), and its test enable is scan_en. A macro does nothing on an
+edge with its chip enable low, so every read and write happens as before.
+The gate is open in reset, as the unit gates are, so that no reset
+sequence loses an edge (design review L3). The only visible difference is
+inside: a disabled macro's read data now holds its last value instead of
+turning unknown, and no register takes it then. The change is a patch of
+its own, ``eco/lowpower/rtl.patch``, applied after ECO 2's to the
+revision's copy, so that release 1.3's and 1.4's copies stay as they are.
+
+Layout
+~~~~~~
+
+The revision is the compact's routed layout with the gates put in and only
+the changed nets routed again (``flow/stages/macro_gates.tcl``,
+``flow/jcr/macro_gates.tcl``). In the compact each macro has a leaf buffer
+of its own. Its gate takes that buffer's input and output nets, in a
+filler gap beside it, so the rest of the clock trees, the port registers'
+branches included, stays as the compact built them (design review L1). The
+gate cell is ICGx5 in LVT. Its clock pin loads the tree net above as
+lightly as the leaf buffer did, and it needs 46 ps of enable setup at SS.
+The macros' clocks come 5 to 9 ps later than the compact's at FF.
+
+The OR of each wrapper takes the macro's chip enable at the macro. The
+gates take the core reset and scan_en through small trees of their own: an
+inverter beside the reset register and a buffer on the first strong
+buffer after the scan_en port, with one buffer for each unit's gates. The
+52 new cells replace 20 leaf buffers and 491 fillers, and 72 nets are
+routed again, the new ones at three times the usual spacing. The stage
+checks that every port register's clock, late at SS and early at FF, and
+every data port's setup and hold slack stay within 5 ps of the compact's
+(0.92 ps and 2.48 ps).
+
+We got there in steps, each dropped for a reason that the next one
+fixed:
+
+========================================= ==================================================
+layout                                    why it was dropped
+========================================= ==================================================
+from synthesis, tree built again          the tree builder balanced the gated macros by adding
+                                          a level to the whole tree: clk_core's insertion rose
+                                          from 285-295 to 325-338 ps at SS
+on the compact's clock tree, later        104.2 mW at the sign-off, but the stages run again
+stages run again                          rerouted the port nets, which moved port arcs of
+                                          the timing models by up to 9 ps and an output's
+                                          transition by 260 ps
+on the compact's routed layout, ICGx8DC   the reset and scan_en branches tapped from existing
+(RVT), existing reset and scan_en copies  copies slowed thousands of paths, the gates' 114 to
+                                          135 ps of enable setup was missed, and new nets
+                                          beside corr_data[43]'s output took 5.3 ps off its arc
+ICGx8DC (LVT)                             loaded the tree nets above with 4 fF more, which
+                                          moved port registers' clocks by 3.9 ps, and raised
+                                          the clock pin's low pulse width by 31 to 37 ps
+ICGx5 (LVT), scan_en root on the port's   every scan_en path lost 7 ps, and the scan_en port's
+hold buffer                               setup arc grew by 12 ps
+========================================= ==================================================
 
 Budgets
 -------
