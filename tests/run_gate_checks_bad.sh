@@ -42,7 +42,7 @@ fi
 # Every run starts with a core reset, so the first one should already fail.
 for test in core_reset cal_reset; do
     "$build/Vjcr_tb" +test=$test > "$build/$test.log" 2>&1
-    if grep -q "gate checks: .*u_b_narrow: gate shut on an edge where the macro loads" "$build/$test.log"; then
+    if grep -q "gate checks: .*u_bank_b_narrow\.u_gate_check: gate shut on an edge where the macro loads" "$build/$test.log"; then
         echo "gate checks, bad case: test=$test fails on bank B's narrow gate shut in reset, as it must"
         exit 0
     fi

@@ -1,17 +1,16 @@
 --- /dev/null
 +++ b/tb/jcr_gate_checks.sv
-@@ -0,0 +1,208 @@
-+// Assertions on the clock gates in front of the coefficient and capture macros
+@@ -0,0 +1,122 @@
++// Assertions on the clock gates in front of the SRAM macros
 +
-+// One macro behind its gate
++// One macro behind its gate, bound into its wrapper
 +// The gated clock rises in the same time step as the ungated one, so its pulse is looked for from the
 +// rising edge of the ungated clock up to the falling one rather than sampled on the edge, which would race.
 +module jcr_macro_gate_check (
 +    input logic clk,
 +    input logic rst,
 +    input logic load,
-+    input logic macro_clk,
-+    input logic macro_ce
++    input logic macro_clk
 +);
 +
 +    // Armed by the first reset, since registers start at random values before it
@@ -26,7 +25,6 @@
 +    // Edge seen by the macro
 +    logic checking = 1'b0;
 +    logic due;
-+    logic ce_seen;
 +    logic load_seen;
 +    logic rst_seen;
 +    logic opened = 1'b0;
@@ -36,7 +34,6 @@
 +        due = load | rst;
 +        load_seen = load;
 +        rst_seen = rst;
-+        ce_seen = macro_ce;
 +    end
 +
 +    always @(macro_clk) begin
@@ -55,157 +52,74 @@
 +                else $error("gate checks: %m: load condition is unknown");
 +            assert (due !== 1'b1 || opened)
 +                else $error("gate checks: %m: gate shut on an edge where the macro loads (load %b, reset %b)", load_seen, rst_seen);
-+            assert (ce_seen === load_seen)
-+                else $error("gate checks: %m: chip enable %b differs from the load condition %b", ce_seen, load_seen);
 +        end
 +        opened = 1'b0;
 +    end
 +
 +endmodule
 +
-+// Coefficient banks
-+// Before the gates every bank macro ran on core_clk. The active bank was enabled on every edge and the shadow
-+// bank on the engine's accesses (target bit 0) outside the core reset, so that is the load condition here.
-+module jcr_bank_gate_checks (
++// Coefficient banks: each bank's chip enable against its load condition before the gates
++// The active bank was enabled on every edge and the shadow bank on the engine's accesses (target bit 0)
++// outside the core reset.
++module jcr_bank_enable_checks (
 +    input logic       core_clk,
 +    input logic       core_rst,
 +    input logic       bank_sel,
 +    input logic       lane_ce,
 +    input logic [1:0] lane_target,
-+    input logic       a_wide_clk,
-+    input logic       a_narrow_clk,
-+    input logic       b_wide_clk,
-+    input logic       b_narrow_clk,
-+    input logic       a_wide_ce,
-+    input logic       a_narrow_ce,
-+    input logic       b_wide_ce,
-+    input logic       b_narrow_ce
++    input logic [1:0] bank_ce
 +);
 +
++    logic armed = 1'b0;
 +    logic shadow_access;
-+    logic a_load;
-+    logic b_load;
++    logic [1:0] load;
++
++    always @(posedge core_clk) begin
++        if (core_rst) begin
++            armed <= 1'b1;
++        end
++    end
 +
 +    assign shadow_access = lane_ce & lane_target[0] & ~core_rst;
-+    assign a_load = ~bank_sel | shadow_access;
-+    assign b_load = bank_sel | shadow_access;
++    assign load = {bank_sel | shadow_access, ~bank_sel | shadow_access};
 +
-+    jcr_macro_gate_check u_a_wide (
-+        .clk       (core_clk),
-+        .rst       (core_rst),
-+        .load      (a_load),
-+        .macro_clk (a_wide_clk),
-+        .macro_ce  (a_wide_ce)
-+    );
-+
-+    jcr_macro_gate_check u_a_narrow (
-+        .clk       (core_clk),
-+        .rst       (core_rst),
-+        .load      (a_load),
-+        .macro_clk (a_narrow_clk),
-+        .macro_ce  (a_narrow_ce)
-+    );
-+
-+    jcr_macro_gate_check u_b_wide (
-+        .clk       (core_clk),
-+        .rst       (core_rst),
-+        .load      (b_load),
-+        .macro_clk (b_wide_clk),
-+        .macro_ce  (b_wide_ce)
-+    );
-+
-+    jcr_macro_gate_check u_b_narrow (
-+        .clk       (core_clk),
-+        .rst       (core_rst),
-+        .load      (b_load),
-+        .macro_clk (b_narrow_clk),
-+        .macro_ce  (b_narrow_ce)
-+    );
++    always @(posedge core_clk) begin
++        if (armed) begin
++            assert (bank_ce === load)
++                else $error("gate checks: %m: bank chip enables %b differ from the load condition %b", bank_ce, load);
++        end
++    end
 +
 +endmodule
 +
-+// Capture buffer
-+// Before the gate the capture macros ran on clk_quarter, enabled by the engine's capture_enable outside the
-+// core reset.
-+module jcr_capture_gate_checks (
++// Capture buffer: its chip enable against its load condition before the gate
++module jcr_capture_enable_checks (
 +    input logic quarter_clk,
 +    input logic core_rst,
 +    input logic capture_enable,
-+    input logic capture0_clk,
-+    input logic capture1_clk,
-+    input logic capture2_clk,
-+    input logic capture3_clk,
-+    input logic capture0_ce,
-+    input logic capture1_ce,
-+    input logic capture2_ce,
-+    input logic capture3_ce
++    input logic capture_ce
 +);
 +
-+    logic load;
++    logic armed = 1'b0;
 +
-+    assign load = capture_enable & ~core_rst;
++    always @(posedge quarter_clk) begin
++        if (core_rst) begin
++            armed <= 1'b1;
++        end
++    end
 +
-+    jcr_macro_gate_check u_capture0 (
-+        .clk       (quarter_clk),
-+        .rst       (core_rst),
-+        .load      (load),
-+        .macro_clk (capture0_clk),
-+        .macro_ce  (capture0_ce)
-+    );
-+
-+    jcr_macro_gate_check u_capture1 (
-+        .clk       (quarter_clk),
-+        .rst       (core_rst),
-+        .load      (load),
-+        .macro_clk (capture1_clk),
-+        .macro_ce  (capture1_ce)
-+    );
-+
-+    jcr_macro_gate_check u_capture2 (
-+        .clk       (quarter_clk),
-+        .rst       (core_rst),
-+        .load      (load),
-+        .macro_clk (capture2_clk),
-+        .macro_ce  (capture2_ce)
-+    );
-+
-+    jcr_macro_gate_check u_capture3 (
-+        .clk       (quarter_clk),
-+        .rst       (core_rst),
-+        .load      (load),
-+        .macro_clk (capture3_clk),
-+        .macro_ce  (capture3_ce)
-+    );
++    always @(posedge quarter_clk) begin
++        if (armed) begin
++            assert (capture_ce === (capture_enable & ~core_rst))
++                else $error("gate checks: %m: capture chip enable %b differs from its load condition", capture_ce);
++        end
++    end
 +
 +endmodule
 +
-+// The clocks and chip enables are taken at the macros' own pins.
-+bind coef_bank jcr_bank_gate_checks u_gate_checks (
-+    .core_clk     (core_clk),
-+    .core_rst     (core_rst),
-+    .bank_sel     (bank_sel),
-+    .lane_ce      (lane_ce),
-+    .lane_target  (lane_target),
-+    .a_wide_clk   (u_bank_a_wide.u_macro.clk),
-+    .a_narrow_clk (u_bank_a_narrow.u_macro.clk),
-+    .b_wide_clk   (u_bank_b_wide.u_macro.clk),
-+    .b_narrow_clk (u_bank_b_narrow.u_macro.clk),
-+    .a_wide_ce    (u_bank_a_wide.u_macro.ce_in),
-+    .a_narrow_ce  (u_bank_a_narrow.u_macro.ce_in),
-+    .b_wide_ce    (u_bank_b_wide.u_macro.ce_in),
-+    .b_narrow_ce  (u_bank_b_narrow.u_macro.ce_in)
-+);
-+
-+bind cal_engine jcr_capture_gate_checks u_gate_checks (
-+    .quarter_clk    (quarter_clk),
-+    .core_rst       (core_rst),
-+    .capture_enable (capture_enable),
-+    .capture0_clk   (u_capture0.u_macro.clk),
-+    .capture1_clk   (u_capture1.u_macro.clk),
-+    .capture2_clk   (u_capture2.u_macro.clk),
-+    .capture3_clk   (u_capture3.u_macro.clk),
-+    .capture0_ce    (u_capture0.u_macro.ce_in),
-+    .capture1_ce    (u_capture1.u_macro.ce_in),
-+    .capture2_ce    (u_capture2.u_macro.ce_in),
-+    .capture3_ce    (u_capture3.u_macro.ce_in)
-+);
++// The wrappers' and units' own signals, so that the binds reach into nothing below them
++bind sram_256x128 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .load(ce), .macro_clk(macro_clk));
++bind sram_256x32 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .load(ce), .macro_clk(macro_clk));
++bind sram_256x64 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .load(ce), .macro_clk(macro_clk));
++bind coef_bank jcr_bank_enable_checks u_enable_checks (.*);
++bind cal_engine jcr_capture_enable_checks u_enable_checks (.*);
