@@ -1,7 +1,8 @@
 #!/bin/sh
 # The macro gate assertions on a bad design: the low-power revision with the 256x32 wrapper's gate enable
-# lacking its reset term, so that bank B's narrow macro stays shut in reset. Exits 0 only if a bench run then
-# fails on them.
+# lacking its reset term, so that bank B's narrow macro stays shut in reset, and the 256x64 wrapper's gate
+# held open, so that the capture macros are clocked on every edge. Exits 0 only if a bench run then fails on
+# both.
 set -u
 cd "$(dirname "$0")/.."
 build=build/tests/gate_checks_bad
@@ -20,17 +21,21 @@ fi
 
 rm -rf "$build"
 mkdir -p "$build"
-sed -e 's/(ce | rst)/(ce)/' "$source_dir/rtl/sram_256x32.sv" > "$build/sram_256x32.sv"
-if cmp -s "$source_dir/rtl/sram_256x32.sv" "$build/sram_256x32.sv"; then
-    echo "gate checks, bad case: the gate enable was not found in $source_dir/rtl/sram_256x32.sv"
-    exit 1
-fi
-sources=$(python3 -c "import json; d = json.load(open('$design')); print(' '.join(d['files']))" \
-    | sed "s|$source_dir/rtl/sram_256x32.sv|$build/sram_256x32.sv|")
-case "$sources" in
-    *"$build/sram_256x32.sv"*) ;;
-    *) echo "gate checks, bad case: $design does not list $source_dir/rtl/sram_256x32.sv"; exit 1 ;;
-esac
+sources=$(python3 -c "import json; d = json.load(open('$design')); print(' '.join(d['files']))")
+for file in sram_256x32.sv sram_256x64.sv; do
+    case $file in
+        sram_256x32.sv) edit='s/(ce | rst)/(ce)/' ;;
+        *) edit="s/(ce | rst)/(1'b1)/" ;;
+    esac
+    if ! sed -e "$edit" "$source_dir/rtl/$file" > "$build/$file" || cmp -s "$source_dir/rtl/$file" "$build/$file"; then
+        echo "gate checks, bad case: the gate enable was not found in $source_dir/rtl/$file"
+        exit 1
+    fi
+    case "$sources" in
+        *"$source_dir/rtl/$file"*) sources=$(echo "$sources" | sed "s|$source_dir/rtl/$file|$build/$file|") ;;
+        *) echo "gate checks, bad case: $design does not list $source_dir/rtl/$file"; exit 1 ;;
+    esac
+done
 bench=$(python3 -c "import json; d = json.load(open('$design')); print(' '.join(d['bench']['files']))")
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module jcr_tb -Mdir "$build" \
         $sources sim/*.v "$cells" $bench > "$build/build.log" 2>&1; then
@@ -39,13 +44,15 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module jc
     exit 1
 fi
 
-# Every run starts with a core reset, so the first one should already fail.
+# Every run starts with a core reset, so the first one should already show both faults.
+shut="gate checks: .*u_bank_b_narrow\.u_gate_check: gate shut on an edge where the macro loads"
+open_gate="gate checks: .*u_capture[0-3]\.u_gate_check: gate open on an edge where the macro neither loads"
 for test in core_reset cal_reset; do
-    "$build/Vjcr_tb" +test=$test > "$build/$test.log" 2>&1
-    if grep -q "gate checks: .*u_bank_b_narrow\.u_gate_check: gate shut on an edge where the macro loads" "$build/$test.log"; then
-        echo "gate checks, bad case: test=$test fails on bank B's narrow gate shut in reset, as it must"
+    "$build/Vjcr_tb" +test=$test +verilator+error+limit+1000 > "$build/$test.log" 2>&1
+    if grep -q "$shut" "$build/$test.log" && grep -q "$open_gate" "$build/$test.log"; then
+        echo "gate checks, bad case: test=$test fails on bank B's narrow gate shut in reset and on the capture gates held open, as it must"
         exit 0
     fi
 done
-echo "gate checks, bad case: FAIL, no run caught bank B's narrow gate shut in reset"
+echo "gate checks, bad case: FAIL, no run caught both bank B's narrow gate shut in reset and the capture gates held open"
 exit 1

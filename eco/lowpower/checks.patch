@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/jcr_gate_checks.sv
-@@ -0,0 +1,122 @@
+@@ -0,0 +1,128 @@
 +// Assertions on the clock gates in front of the SRAM macros
 +
 +// One macro behind its gate, bound into its wrapper
@@ -9,6 +9,7 @@
 +module jcr_macro_gate_check (
 +    input logic clk,
 +    input logic rst,
++    input logic test_enable,
 +    input logic load,
 +    input logic macro_clk
 +);
@@ -31,7 +32,7 @@
 +
 +    always @(posedge clk) begin
 +        checking = armed;
-+        due = load | rst;
++        due = load | rst | test_enable;
 +        load_seen = load;
 +        rst_seen = rst;
 +    end
@@ -52,6 +53,8 @@
 +                else $error("gate checks: %m: load condition is unknown");
 +            assert (due !== 1'b1 || opened)
 +                else $error("gate checks: %m: gate shut on an edge where the macro loads (load %b, reset %b)", load_seen, rst_seen);
++            assert (due !== 1'b0 || !opened)
++                else $error("gate checks: %m: gate open on an edge where the macro neither loads nor is in reset or shift");
 +        end
 +        opened = 1'b0;
 +    end
@@ -118,8 +121,11 @@
 +endmodule
 +
 +// The wrappers' and units' own signals, so that the binds reach into nothing below them
-+bind sram_256x128 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .load(ce), .macro_clk(macro_clk));
-+bind sram_256x32 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .load(ce), .macro_clk(macro_clk));
-+bind sram_256x64 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .load(ce), .macro_clk(macro_clk));
++bind sram_256x128 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .test_enable(scan_en), .load(ce),
++    .macro_clk(macro_clk));
++bind sram_256x32 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .test_enable(scan_en), .load(ce),
++    .macro_clk(macro_clk));
++bind sram_256x64 jcr_macro_gate_check u_gate_check (.clk(clk), .rst(rst), .test_enable(scan_en), .load(ce),
++    .macro_clk(macro_clk));
 +bind coef_bank jcr_bank_enable_checks u_enable_checks (.*);
 +bind cal_engine jcr_capture_enable_checks u_enable_checks (.*);
