@@ -5,7 +5,8 @@ From run r11 on, WNS is at 625 ps (the 1.6 GHz grade), and r11 and r14 give
 the sign-off's own figures. r15 and r16 give ECO 1's stage's figures on
 release 1.1's routed layout, and r17 ECO 2's on ECO 1's; those stages route
 only the changed nets, so they have no overflow figure. r18 and r19 are the
-compact derivative's, at 709.2 ps (the 1.41 GHz grade).
+compact derivative's, at 709.2 ps (the 1.41 GHz grade), and r21 and r22 its
+low-power revision's, whose final stage routes only the changed nets.
 
 One row per run that decided something. Figures are the flow's own, at SS
 with ideal clocks until the clock tree is built and at the worse of SS and
@@ -44,4 +45,10 @@ r18   compact, first    GDS, 709.2 ps  +26.7    0       +12.2   0 edges    0    
 r18   a9dde8b, compact  GDS, 709.2 ps  +28.7    0       +12.3   0 edges    0     (72.3% util) r18-compact-closure.rst
 r19   fb357a2, compact  SIGNOFF PASS,  +28.7    0       +12.3   0 edges    0     (72.3% util) r19-release-1.4.rst
       and release 1.3   release bars
+r20   r19's layout      power estimate                                                        r20-power-estimate.rst
+r21   compact_lp, try 1 tree, dropped                                                         r21-lowpower-closure.rst
+r21   try 2, on the     GDS            +28.1    0       +12.7   0 edges    0     (72.4% util) r21-lowpower-closure.rst
+      compact's tree
+r21   6c3faa4, on the   GDS (ECO)      +28.7    0       +12.3   (ECO)      0     (72.4% util) r21-lowpower-closure.rst
+      compact's routes
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

@@ -140,3 +140,24 @@ jcr_eco2,setup_slack_ns,0.04348
 jcr_eco2,synth_cells,49445
 jcr_eco2,timed_endpoints,38528
 jcr_eco2,wire_length_um,597971
+jcr_compact_lp,bench_cycles,6909
+jcr_compact_lp,bench_latency_cycles,10
+jcr_compact_lp,bench_workload_cycles,3066
+jcr_compact_lp,bench_workload_end_ns,4830
+jcr_compact_lp,bench_workload_samples,12264
+jcr_compact_lp,bench_workload_start_ns,2638
+jcr_compact_lp,cell_area_um2,8517.48
+jcr_compact_lp,core_area_um2,35292.3
+jcr_compact_lp,die_area_um2,36159
+jcr_compact_lp,die_aspect,2
+jcr_compact_lp,excepted_endpoints,292
+jcr_compact_lp,exceptions,11
+jcr_compact_lp,hold_slack_ns,0.01232
+jcr_compact_lp,max_delays_ns,15.7092
+jcr_compact_lp,period_ns,0.7092
+jcr_compact_lp,power_mw,104.141
+jcr_compact_lp,samples_per_cycle,4
+jcr_compact_lp,setup_slack_ns,0.034725
+jcr_compact_lp,synth_cells,48608
+jcr_compact_lp,timed_endpoints,38568
+jcr_compact_lp,wire_length_um,523784

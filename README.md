@@ -17,7 +17,10 @@ cells are seeded for later metal-only changes. Release 1.3 is ECO 2, made in
 metal alone on those spare cells: a control bit, CTRL.KEEP_BAD_ROWS, lets
 software keep such groups as release 1.1 did. Release 1.4 adds a compact
 derivative: release 1.3's function in a second layout, 10% smaller at the
-same 2:1 shape, signed off at 1.41 GHz.
+same 2:1 shape, signed off at 1.41 GHz. Release 1.5 is a low-power revision
+of the compact: each SRAM macro's clock is gated by its chip enable, which
+takes the workload's power from 138.5 to 104.1 mW with the compact's pins
+and port timing.
 
 ![Routed layout](doc/layout.png)
 
@@ -31,7 +34,9 @@ placement in `runs/r15-eco1.png`, and the ten spare cells that ECO 2 uses
 in `runs/r17-eco2.png`. The compact derivative's routed layout (run r19,
 commit fb357a2) is `runs/r18-compact.png`, with the macros in a band along
 the north edge and the logic in a south band, and its placement by unit
-`runs/r18-units.png`.
+`runs/r18-units.png`. The low-power revision's (run r22, commit 837418c),
+which differs only in the gates beside the macros' clock pins, is
+`runs/r22-lowpower.png`.
 
 ## Targets
 
@@ -42,28 +47,30 @@ from its configuration's report. Run r19 also gave ECO 2's configurations
 the same figures as run r17. Release 1.2's figures (runs r15 and r16,
 ECO 1's layout) are in `runs/r16-release-1.2-bars.rst`, release 1.1's (run
 r14) in `runs/r14-release-1.1.rst`. The compact's latency goal, IR share and
-outline are its own locked limits.
+outline are its own locked limits. The low-power revision's figures are run
+r22's, the whole sign-off of `signoff/jcr_compact_lp.toml` from a clean
+clone of commit 837418c; its power goal is its own locked limit.
 
-| target | limit | 1.41 GHz | 1.6 GHz | compact, 1.41 GHz | run |
-|---|---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | 4.0 | 4.0 | r17 (testbench workload), r19 |
-| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | 10 (locked: exactly 10) | r17, r19 |
-| setup slack, func | 0 at SS and FF | +43.5 ps SS, +188.3 ps FF | +22.7 ps SS, +104.1 ps FF | +34.7 ps SS, +176.7 ps FF | r17, r19 |
-| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | +12.3 ps (func and shift, FF) | r17, r19 |
-| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | 18.4 ps (sign-off) | r17, r19 |
-| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | 9.5 ps (limit 35.5) | r17, r19 |
-| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | 0.90% (limit 1.93%) | r17, r19 |
-| power on the workload |  | 140.7 mW | 159.3 mW | 138.5 mW | r17, r19 |
-| SLVT share | at most 25% of cells | 0% | 0% | 0% | r17 (own check), r19 |
-| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | at most 36,188 um2 at 2:1 (locked): 268.920 x 134.460 um = 36,159 um2, ratio 2.000 | r17, r19 |
-| cells added, moved, resized or removed | 0 (ECO 2 goals: metal only) | 0, 0, 0, 0 | 0, 0, 0, 0 | not applicable (own layout) | r17 (frozen check) |
-| nets routed again | at most 27 (ECO 2 goal: the plan's count) | 27 | 27 | not applicable | r17 |
-| masks held | V5 and up (ECO 2 plan) | 0 changes on V5 to V9, M6 to M9 and Pad | same | not applicable | r17 (frozen check) |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | 0 | r17, r19 |
-| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | 99.4%, 98.1% | r17 (patched bench), r19 |
-| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | 93%, 95% | r17 (patched bench), r19 |
-| synthesized cells | at most 96,000 | 49,445 (patched RTL) | 49,445 | 48,646 (synthesized at 709.2 ps) | r17, r19 |
-| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, ECO 1's 39, 684 spares, 10 of them used by ECO 2) | same | 59,196 placed without taps (684 spares among them) | r17, r19 |
+| target | limit | 1.41 GHz | 1.6 GHz | compact, 1.41 GHz | low-power revision, 1.41 GHz | run |
+|---|---|---|---|---|---|---|
+| throughput | 4 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | r17 (testbench workload), r19, r22 |
+| latency | at most 12 cycles (exactly 10 frozen) | 10 | 10 | 10 (locked: exactly 10) | 10 (locked: exactly 10) | r17, r19, r22 |
+| setup slack, func | 0 at SS and FF | +43.5 ps SS, +188.3 ps FF | +22.7 ps SS, +104.1 ps FF | +34.7 ps SS, +176.7 ps FF | +34.7 ps SS, +176.7 ps FF | r17, r19, r22 |
+| hold slack | 0 in both modes | +12.9 ps (func and shift, FF) | +12.9 ps (func and shift, FF) | +12.3 ps (func and shift, FF) | +12.3 ps (func and shift, FF) | r17, r19, r22 |
+| clock skew | 60 ps in and between domains | 22.5 ps (sign-off) | 22.5 ps (sign-off) | 18.4 ps (sign-off) | 18.4 ps (sign-off) | r17, r19, r22 |
+| port registers about their mean | 5% of the period | 11.0 ps (limit 35.5) | 11.0 ps (limit 31.25) | 9.5 ps (limit 35.5) | 9.5 ps (limit 35.5) | r17, r19, r22 |
+| static IR drop | 3% per rail; 1.93% at 1.6 GHz | 1.33% | 1.51% | 0.90% (limit 1.93%) | 0.83% (limit 1.93%) | r17, r19, r22 |
+| power on the workload |  | 140.7 mW | 159.3 mW | 138.5 mW | **104.1 mW** (goal at most 124.6) | r17, r19, r22 |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% | 0% | r17 (own check), r19, r22 |
+| outline | die 40,200 to 40,210 um2, frozen | 283.122 x 142.020 um = 40,209 um2 | same | at most 36,188 um2 at 2:1 (locked): 268.920 x 134.460 um = 36,159 um2, ratio 2.000 | the compact's, unchanged | r17, r19, r22 |
+| cells added, moved, resized or removed | 0 (ECO 2 goals: metal only) | 0, 0, 0, 0 | 0, 0, 0, 0 | not applicable (own layout) | 52 added, 20 leaf buffers removed, on the compact's routed layout | r17 (frozen check), r22 |
+| nets routed again | at most 27 (ECO 2 goal: the plan's count) | 27 | 27 | not applicable | 72 | r17, r22 |
+| masks held | V5 and up (ECO 2 plan) | 0 changes on V5 to V9, M6 to M9 and Pad | same | not applicable | not applicable | r17 (frozen check), r22 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | 0 | 0 | 0 | r17, r19, r22 |
+| coverage | 90% lines and branches | 99.4%, 98.1% | 99.4%, 98.1% | 99.4%, 98.1% | 99.5%, 98.1% | r17 (patched bench), r19, r22 |
+| mutants | 85% and 70% in control | 93%, 95% | 93%, 95% | 93%, 95% | 90%, 95% | r17 (patched bench), r19, r22 |
+| synthesized cells | at most 96,000 | 49,445 (patched RTL) | 49,445 | 48,646 (synthesized at 709.2 ps) | 48,608 | r17, r19, r22 |
+| planned size | about 80,000 placed instances, an estimate | corrected to the measured 62,847 placed without taps (release 1.1's 62,124, ECO 1's 39, 684 spares, 10 of them used by ECO 2) | same | 59,196 placed without taps (684 spares among them) | 59,228 placed without taps | r17, r19, r22 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
@@ -71,6 +78,21 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 
 Closed:
 
+- Release 1.5 is the compact's low-power revision (`make
+  JCR_LAYOUT=compact_lp`). The compact's power was broken down first (run
+  r20): 102.6 of its 138.5 mW is in the macro class, and 34.1 mW of that is
+  clock-pin energy of the shadow banks' and the capture buffer's macros,
+  whose chip enables stay low through the workload. Each SRAM wrapper now
+  clocks its macro through a clock gate opened by the chip enable or the
+  reset, with scan_en as its test enable (`eco/lowpower/`), put into the
+  compact's routed layout in place of each macro's own leaf buffer, with
+  only the changed nets routed again (run r21). A clean clone of commit
+  837418c gave **SIGNOFF PASS** in the whole sign-off of
+  `signoff/jcr_compact_lp.toml` (29 checks) at **104.1 mW** against the
+  goal of 124.6 mW, with setup +34.7 ps at SS and hold +12.3 ps at FF (run
+  r22). Its views drop into a chip built on the compact's: the drop-in
+  check finds the pin table and abstract equal and every port arc within
+  2.4 ps.
 - Release 1.4 adds the compact derivative, release 1.3's function (the RTL
   with ECO 1's and ECO 2's patches, in a copy of its own) in a die of
   268.920 x 134.460 um (36,159 um2, 10% under release 1.3's, ratio 2.000),
@@ -111,25 +133,37 @@ Closed:
   signed off at 1.41 GHz.
 - The pin order is designed for chip integration and checked in every
   build; the pin rows of `handoff/pins.csv` are unchanged since release 1.0.
-- The committed hand-off views are ECO 2's layout's in `handoff/` and the
-  compact's in `handoff/compact/`, and their configurations prove them
-  current.
+- The committed hand-off views are ECO 2's layout's in `handoff/`, the
+  compact's in `handoff/compact/` and the revision's in
+  `handoff/compact_lp/`, and their configurations prove them current.
 - `signoff/pending` is empty, and the project has no `tb/pending`: the
   locked list's row for the compact is dropped, since nothing of it is
   open.
-- CI (`.ci/run`) on a fresh clone of commit ef1f69d with an empty HOME: 32
-  steps passed, 0 failed, in 19 minutes (1,152 s) on this machine, with the
-  compact derivative's flow, early sign-off, route check and equivalence on
-  cores 8 to 14 beside release 1.1's flow and the ECOs. The simulations and
-  the early sign-off runs go in the background beside the flow (design
-  review K5).
+- CI (`.ci/run`) on a fresh clone of commit f872d7c with an empty HOME: 41
+  steps passed, 0 failed, in 29 minutes (1,746 s) on this machine, with
+  sign-off runs beside it. The compact's flow, the low-power revision on
+  its routed layout with its route check, equivalence and early sign-off,
+  and the compact's own checks run on cores 8 to 14 beside release 1.1's
+  flow and the ECOs; the simulations, the revision's bench and gate
+  assertions' bad case, and the early sign-off runs go in the background
+  (design review K5). The compact's own checks are the part that gives way
+  if CI runs over 30 minutes.
 
 Open, or resting on estimates:
 
-- The compact's floorplan check holds each macro's pin edge to a gap of at
-  least 7 um (two halos and 3 um of rows); the built channels are 8.1 and
-  9.3 um, so a channel narrowed by about a micron would still pass. The
-  counts of 14 columns, 14 faces and 7 gaps are printed, not enforced.
+- The release's eight configurations have not yet all been judged from one
+  commit: run r22 judged the revision (837418c) and, from commit 6c3faa4,
+  whose later changes touch only the revision's assertions, documents and
+  tools notes, the compact and ECO 2's two configurations; release 1.1's
+  and ECO 1's four were last judged in run r19 (fb357a2). The revision's
+  release bars and the remaining runs are listed in `runs/r22-release-1.5.rst`.
+- The revision's gate assertions were strengthened after run r22 (a gate
+  open on an edge with no load, reset or shift also fails), because the
+  sign-off's mutant draw left a gate held open alive; the sign-off of the
+  revision has to run again with them.
+- The revision's macros are clocked 5 to 9 ps later than the compact's at
+  FF, and its timing models' deepest clock tree path is 17 ps later at SS (a
+  capture macro); no port arc moves by more than 2.4 ps.
 - The compact's placement trial reports worst slack by path class and the
   router's layer usage and overflow; no congestion map of the channels was
   drawn, because global routing left no overflow to report.
@@ -181,6 +215,37 @@ Open, or resting on estimates:
 - The placement is guided into the lane channels without regions
   (`flow/jcr/place_guide.tcl`, run r13); nothing holds a cell there after
   the second global placement.
+
+## Release 1.5
+
+Release 1.5 is the compact's low-power revision (specification, Low-power
+revision of the compact; integration notes, Release 1.5). It has release
+1.3's function at the ports cycle for cycle, the compact's die, pins and
+port timing, and 104.1 mW on the workload against the compact's 138.5 mW.
+Each SRAM wrapper gates its macro's clock by its chip enable, which takes
+34.1 mW of clock-pin energy from the twelve macros that the workload leaves
+idle. The other levers of the breakdown (held registers, the clock tree,
+sizing) were estimated at 3.3 mW or less and not tried. Its hand-off views
+are in `handoff/compact_lp/`, and `make JCR_LAYOUT=compact_lp dropin-check`
+compares them with the compact's.
+
+From a clean clone of commit 837418c beside the locked limits, the
+revision's flow reproduced the committed views byte for byte, and the whole
+sign-off of `signoff/jcr_compact_lp.toml` gave **SIGNOFF PASS** (run r22).
+The records are `runs/r20-power-estimate.rst` (the compact's power by class,
+unit and kind, the flow's estimate, the hold difference),
+`runs/r21-lowpower-closure.rst` (the six layouts tried) and
+`runs/r22-release-1.5.rst`, with the verdict lines in
+`runs/excerpts/r22-*.txt`.
+
+| configuration | target | sign-off run time in r22 |
+|---|---|---|
+| jcr_compact_lp | `signoff/jcr_compact_lp.toml`, in `make signoff` | 38 min (beside CI) |
+| jcr_compact | `make signoff` | 27 min |
+| jcr_eco2 | `make signoff` | 65 min (beside CI and the revision's run) |
+| jcr_1600_eco2 | `make signoff` | not run in r22 (r19: about 25 min) |
+| jcr, jcr_1600 | `make signoff-previous` | not run in r22 (r19: about 25 min each) |
+| jcr_eco1, jcr_1600_eco1 | `make signoff-previous` | not run in r22 (r19: about 25 min each) |
 
 ## Release 1.4
 
@@ -280,7 +345,9 @@ made by the flow.
     make JCR_ECO=eco1 flow views  # ECO 1 on release 1.1's routed database, and its views
     make JCR_ECO=eco2 flow views  # ECO 2 on ECO 1's routed database, in metal alone, and its views
     make JCR_LAYOUT=compact flow views  # the compact derivative from synthesis, and its views
-    make signoff      # rebuild the layouts, the whole sign-off of ECO 2's two configurations and the compact's, and the own checks on both layouts
+    make JCR_LAYOUT=compact_lp flow views  # the compact's low-power revision on the compact's routed layout, and its views
+    make JCR_LAYOUT=compact_lp dropin-check  # the revision's views against the compact's committed ones
+    make signoff      # rebuild the layouts, the whole sign-off of ECO 2's two configurations, the compact's and the revision's, and the own checks on those layouts
     make signoff-previous  # the whole sign-off of release 1.1's and ECO 1's configurations and the own checks on their layouts
     make JCR_LAYOUT=compact power-estimate STAGE=cts  # the compact's power after the clock tree, on the workload
 
@@ -296,8 +363,14 @@ database, and its equivalence with its patched RTL. Then ECO 2: its patched
 model's tests, its patched bench (which holds ECO 1's tests), its
 metal-only stage on ECO 1's database, its route check, its equivalence and
 its frozen check. The compact derivative's flow through detailed routing
-and the GDS, its early sign-off, route check and equivalence run in the
-background on cores 8 to 14. The simulations and the early sign-off runs go
+and the GDS, then the low-power revision's stage on it with its route
+check, equivalence and early sign-off, then the compact's own early
+sign-off, route check and equivalence run in the background on cores 8 to
+14. The revision's bench with its gate assertions, the assertions' bad case
+and its four-state reset check run in another background chain. If CI runs
+over its 30 minutes, the compact's own checks are the part that gives way:
+its routed layout is still built for the revision, and the sign-off targets
+judge it. The simulations and the early sign-off runs go
 in the background beside the flow (logs in `build/ci/`). ECO 1's route and frozen
 checks run in `make signoff-previous`.
 
