@@ -14,6 +14,24 @@ then reached into the macros' pins across the wrappers
 (``runs/excerpts/r22-signoff-compact_lp-first.txt``). Commit 837418c binds
 them into the wrappers instead; nothing of the layout changed.
 
+Release bars and own checks
+---------------------------
+
+``signoff run signoff/jcr_compact_lp.toml --release`` in its own output
+folder, after the ``--record`` run, gave **SIGNOFF PASS**, 30 checks
+passed, the record 23 of 23 (``runs/excerpts/r22-release-compact_lp.txt``,
+57 minutes). The project's own checks on the clone's layout all passed::
+
+    clock report: all figures PASS          (func and shift, SS and FF)
+    PASS vt share: 59228 cells, RVT 49166, LVT 10062, SLVT 0 (0.0%, limit 25%)
+    floorplan check: all passed; 12 passed, 0 failed (with every bad case failing)
+    PASS drc: 0 violations in the final DRC report
+    PASS slack SS setup: WNS 28.7 ps / FF hold: hold WNS 12.3 ps
+    timing model check: PASS (both corners); views-check-bad fails as it must
+    drop-in check: all passed; dropin-check-bad: 3 passed, 0 failed
+    RESET XCHECK PASS (the revision's copy, both assertion files)
+    Verdict: EQUIVALENT (exit 0)            (make JCR_LAYOUT=compact_lp equiv)
+
 Power by class
 --------------
 

@@ -51,4 +51,6 @@ r21   try 2, on the     GDS            +28.1    0       +12.7   0 edges    0    
       compact's tree
 r21   6c3faa4, on the   GDS (ECO)      +28.7    0       +12.3   (ECO)      0     (72.4% util) r21-lowpower-closure.rst
       compact's routes
+r22   837418c, compact  SIGNOFF PASS,  +28.7    0       +12.3   (ECO)      0     (72.4% util) r22-release-1.5.rst
+      low-power         release bars
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

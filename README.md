@@ -90,9 +90,10 @@ Closed:
   837418c gave **SIGNOFF PASS** in the whole sign-off of
   `signoff/jcr_compact_lp.toml` (29 checks) at **104.1 mW** against the
   goal of 124.6 mW, with setup +34.7 ps at SS and hold +12.3 ps at FF (run
-  r22). Its views drop into a chip built on the compact's: the drop-in
-  check finds the pin table and abstract equal and every port arc within
-  2.4 ps.
+  r22), and `signoff run --release` gave **SIGNOFF PASS** (30 checks, the
+  record among them). Its views drop into a chip built on the compact's:
+  the drop-in check finds the pin table and abstract equal and every port
+  arc within 2.4 ps.
 - Release 1.4 adds the compact derivative, release 1.3's function (the RTL
   with ECO 1's and ECO 2's patches, in a copy of its own) in a die of
   268.920 x 134.460 um (36,159 um2, 10% under release 1.3's, ratio 2.000),
@@ -155,8 +156,8 @@ Open, or resting on estimates:
   commit: run r22 judged the revision (837418c) and, from commit 6c3faa4,
   whose later changes touch only the revision's assertions, documents and
   tools notes, the compact and ECO 2's two configurations; release 1.1's
-  and ECO 1's four were last judged in run r19 (fb357a2). The revision's
-  release bars and the remaining runs are listed in `runs/r22-release-1.5.rst`.
+  and ECO 1's four were last judged in run r19 (fb357a2). The remaining
+  runs are listed in `runs/r22-release-1.5.rst`.
 - The revision's gate assertions were strengthened after run r22 (a gate
   open on an edge with no load, reset or shift also fails), because the
   sign-off's mutant draw left a gate held open alive; the sign-off of the
@@ -232,6 +233,11 @@ compares them with the compact's.
 From a clean clone of commit 837418c beside the locked limits, the
 revision's flow reproduced the committed views byte for byte, and the whole
 sign-off of `signoff/jcr_compact_lp.toml` gave **SIGNOFF PASS** (run r22).
+`signoff run --release` then gave **SIGNOFF PASS** for it in its own output
+folder (30 checks, the record 23 of 23), and the project's own checks
+passed on its layout: clock figures, SLVT share (0%), floorplan, pins,
+scan and scan shift, route check, views check and its bad cases, the
+drop-in check and its bad cases, the four-state reset check, equivalence.
 The records are `runs/r20-power-estimate.rst` (the compact's power by class,
 unit and kind, the flow's estimate, the hold difference),
 `runs/r21-lowpower-closure.rst` (the six layouts tried) and
@@ -240,7 +246,7 @@ unit and kind, the flow's estimate, the hold difference),
 
 | configuration | target | sign-off run time in r22 |
 |---|---|---|
-| jcr_compact_lp | `signoff/jcr_compact_lp.toml`, in `make signoff` | 38 min (beside CI) |
+| jcr_compact_lp | `signoff/jcr_compact_lp.toml`, in `make signoff` | 38 min (beside CI); the release bars 57 min (beside another run's flows) |
 | jcr_compact | `make signoff` | 27 min |
 | jcr_eco2 | `make signoff` | 65 min (beside CI and the revision's run) |
 | jcr_1600_eco2 | `make signoff` | not run in r22 (r19: about 25 min) |
