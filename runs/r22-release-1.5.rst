@@ -149,7 +149,8 @@ built release 1.1's layout, ECO 1, ECO 2 and the compact and gave
 **SIGNOFF PASS** for ``signoff/jcr_compact.toml`` (29 checks) and
 ``signoff/jcr_eco2.toml`` (30 checks) with ``--record``; both wrote the same
 figures as run r19 (``runs/excerpts/r22-signoff-compact.txt``,
-``r22-signoff-eco2.txt``). The sign-off runs of ``jcr_1600_eco2`` and of
+``r22-signoff-eco2.txt``), and the own checks passed on both layouts
+(compact: own-checks and views-check-bad; ECO 2: own-checks). The sign-off runs of ``jcr_1600_eco2`` and of
 release 1.1's and ECO 1's four configurations did not fit in the session,
 so the release's eight configurations are not yet judged from one commit.
 
