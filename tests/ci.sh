@@ -88,11 +88,13 @@ background_steps \
     divider-phase "bash tests/run_divider_phase.sh" \
     copy-checks-bad "bash tests/run_copy_checks_bad.sh" \
     reset-xcheck "bash tests/run_reset_xcheck.sh"
-# The low-power revision's bench with its gate assertions, their bad case and its four-state reset check
+# The low-power revision's bench with its gate assertions, their bad case, the sign-off's surviving gate
+# mutant in the RTL bench, and its four-state reset check
 background_steps \
     lp-function "signoff_step signoff/jcr_compact_lp.toml build/signoff/ci-lp-function --only lock,design,bench" \
     lp-reset-xcheck "bash tests/run_reset_xcheck.sh build/jcr_compact_lp/src/design.json" \
-    gate-checks-bad "bash tests/run_gate_checks_bad.sh"
+    gate-checks-bad "bash tests/run_gate_checks_bad.sh" \
+    gate-open-mutant "bash tests/run_gate_open_mutant.sh"
 # The compact derivative builds from its own copy of the patched RTL on the other cores, beside the rest, and
 # its low-power revision is made on its routed layout.
 background_steps \
