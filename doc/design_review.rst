@@ -226,6 +226,7 @@ L4   Hold has no margin in the flow, while every lever       high     The flow-t
      spends hold                                                      the compact's layout (at most 1.24 ps), and the revision      the revision's flow and
                                                                       keeps at least 4.2 ps at FF in both modes                     sign-off hold at FF
 L5   The release counts seven configurations where there     high     The sign-off targets judge eight, jcr_compact_lp among them,  make signoff and make
-     are eight                                                        and the README gives each configuration's target and time     signoff-previous
+     are eight                                                        and the README gives each configuration's target and time     signoff-previous; run r23
+                                                                                                                                    (all eight from e355dc2)
 ==== ======================================================= ======== ============================================================= ===========================
 

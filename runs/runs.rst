@@ -5,7 +5,7 @@ From run r11 on, WNS is at 625 ps (the 1.6 GHz grade), and r11 and r14 give
 the sign-off's own figures. r15 and r16 give ECO 1's stage's figures on
 release 1.1's routed layout, and r17 ECO 2's on ECO 1's; those stages route
 only the changed nets, so they have no overflow figure. r18 and r19 are the
-compact derivative's, at 709.2 ps (the 1.41 GHz grade), and r21 and r22 its
+compact derivative's, at 709.2 ps (the 1.41 GHz grade), and r21 to r23 its
 low-power revision's, whose final stage routes only the changed nets.
 
 One row per run that decided something. Figures are the flow's own, at SS
@@ -53,4 +53,7 @@ r21   6c3faa4, on the   GDS (ECO)      +28.7    0       +12.3   (ECO)      0    
       compact's routes
 r22   837418c, compact  SIGNOFF PASS,  +28.7    0       +12.3   (ECO)      0     (72.4% util) r22-release-1.5.rst
       low-power         release bars
+r23   e355dc2, all      SIGNOFF PASS   +28.7    0       +12.3   (ECO)      0     (72.4% util) r23-release-1.5-one-commit.rst
+      eight configs     x8, release
+                        bars
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================

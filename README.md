@@ -49,7 +49,10 @@ ECO 1's layout) are in `runs/r16-release-1.2-bars.rst`, release 1.1's (run
 r14) in `runs/r14-release-1.1.rst`. The compact's latency goal, IR share and
 outline are its own locked limits. The low-power revision's figures are run
 r22's, the whole sign-off of `signoff/jcr_compact_lp.toml` from a clean
-clone of commit 837418c; its power goal is its own locked limit.
+clone of commit 837418c; its power goal is its own locked limit. Run r23
+judged all eight configurations from clean clones of commit e355dc2 and
+gave each of them the same figures (the revision's written again with
+`--record`, the other seven compared with their rows in `runs/signoff.csv`).
 
 | target | limit | 1.41 GHz | 1.6 GHz | compact, 1.41 GHz | low-power revision, 1.41 GHz | run |
 |---|---|---|---|---|---|---|
@@ -94,6 +97,18 @@ Closed:
   record among them). Its views drop into a chip built on the compact's:
   the drop-in check finds the pin table and abstract equal and every port
   arc within 2.4 ps.
+- Release 1.5's eight configurations are judged from one commit (run r23,
+  two clean clones of commit e355dc2 beside the locked limits, the commands
+  of `make signoff` and `make signoff-previous`): **SIGNOFF PASS** for
+  `jcr`, `jcr_1600`, `jcr_eco1`, `jcr_1600_eco1`, `jcr_eco2`,
+  `jcr_1600_eco2`, `jcr_compact` and `jcr_compact_lp`, and `signoff run
+  --release` for `signoff/jcr_compact_lp.toml` gave **SIGNOFF PASS** (30
+  checks, the record 23 of 23) in its own output folder. The project's own
+  checks passed on all five layouts, with the drop-in check, the gate
+  assertions' bad case and the four-state reset check on the revision.
+  The compact's first run in that clone stopped in its rebuilt check,
+  because the run's driver had not yet built the compact's views; it
+  passed when run again after `make JCR_LAYOUT=compact flow views`.
 - Release 1.4 adds the compact derivative, release 1.3's function (the RTL
   with ECO 1's and ECO 2's patches, in a copy of its own) in a die of
   268.920 x 134.460 um (36,159 um2, 10% under release 1.3's, ratio 2.000),
@@ -148,20 +163,22 @@ Closed:
   flow and the ECOs; the simulations, the revision's bench and gate
   assertions' bad case, and the early sign-off runs go in the background
   (design review K5). The compact's own checks are the part that gives way
-  if CI runs over 30 minutes.
+  if CI runs over 30 minutes. CI of the landing of commit e355dc2 passed
+  in 1,411 s. Since then one background step runs the revision's surviving
+  gate mutant in the RTL bench (about 8 minutes on one core, after the gate
+  assertions' bad case).
 
 Open, or resting on estimates:
 
-- The release's eight configurations have not yet all been judged from one
-  commit: run r22 judged the revision (837418c) and, from commit 6c3faa4,
-  whose later changes touch only the revision's assertions, documents and
-  tools notes, the compact and ECO 2's two configurations; release 1.1's
-  and ECO 1's four were last judged in run r19 (fb357a2). The remaining
-  runs are listed in `runs/r22-release-1.5.rst`.
-- The revision's gate assertions were strengthened after run r22 (a gate
-  open on an edge with no load, reset or shift also fails), because the
-  sign-off's mutant draw left a gate held open alive; the sign-off of the
-  revision has to run again with them.
+- The sign-off's mutant check on the revision simulates the synthesized
+  copy, in which the gate checkers bound into the SRAM wrappers are gone,
+  so a gate held open (mutant 11) survives there again in run r23 (90% of
+  all, 95% in control, both above their bars). The RTL bench with the
+  checkers fails on it (`tests/run_gate_open_mutant.sh`, in CI). A macro's
+  chip-enable pin stuck at 1 behind its wrapper (mutant 14) is seen by
+  nothing.
+- The bench never raises scan_en, so the macro gates' test enable is not
+  exercised by it; the scan shift simulation covers the chains.
 - The revision's macros are clocked 5 to 9 ps later than the compact's at
   FF, and its timing models' deepest clock tree path is 17 ps later at SS (a
   capture macro); no port arc moves by more than 2.4 ps.
@@ -244,14 +261,29 @@ unit and kind, the flow's estimate, the hold difference),
 `runs/r22-release-1.5.rst`, with the verdict lines in
 `runs/excerpts/r22-*.txt`.
 
-| configuration | target | sign-off run time in r22 |
+Run r23 then judged the release's eight configurations from two clean
+clones of commit e355dc2, the sign-off runs two at a time with seven cores
+each (`runs/r23-release-1.5-one-commit.rst`, verdict lines in
+`runs/excerpts/r23-*.txt`). All eight gave **SIGNOFF PASS**, the revision's
+release bars passed again, and the own checks passed on the five layouts.
+Later commits add a test of the revision's surviving gate mutant
+(`tests/run_gate_open_mutant.sh`, which the sign-off does not read), CI's
+step for it, and documents.
+
+| configuration | target | sign-off run time in r23 |
 |---|---|---|
-| jcr_compact_lp | `signoff/jcr_compact_lp.toml`, in `make signoff` | 38 min (beside CI); the release bars 57 min (beside another run's flows) |
-| jcr_compact | `make signoff` | 27 min |
-| jcr_eco2 | `make signoff` | 65 min (beside CI and the revision's run) |
-| jcr_1600_eco2 | `make signoff` | not run in r22 (r19: about 25 min) |
-| jcr, jcr_1600 | `make signoff-previous` | not run in r22 (r19: about 25 min each) |
-| jcr_eco1, jcr_1600_eco1 | `make signoff-previous` | not run in r22 (r19: about 25 min each) |
+| jcr_compact_lp | `signoff/jcr_compact_lp.toml`, in `make signoff` | 45 min; the release bars 45 min |
+| jcr_compact | `signoff/jcr_compact.toml`, in `make signoff` | 38 min |
+| jcr_eco2 | `signoff/jcr_eco2.toml`, in `make signoff` | 39 min |
+| jcr_1600_eco2 | `signoff/jcr_1600_eco2.toml`, in `make signoff` | 36 min |
+| jcr | `signoff/jcr.toml`, in `make signoff-previous` | 40 min |
+| jcr_1600 | `signoff/jcr_1600.toml`, in `make signoff-previous` | 38 min |
+| jcr_eco1 | `signoff/jcr_eco1.toml`, in `make signoff-previous` | 34 min |
+| jcr_1600_eco1 | `signoff/jcr_1600_eco1.toml`, in `make signoff-previous` | 39 min |
+
+Each time is from the run's report, with a second sign-off run beside it
+and layout steps or own checks on the other cores. Run r16, one run at a
+time, took about 25 minutes a run.
 
 ## Release 1.4
 
