@@ -165,8 +165,9 @@ Closed:
   (design review K5). The compact's own checks are the part that gives way
   if CI runs over 30 minutes. CI of the landing of commit e355dc2 passed
   in 1,411 s. Since then one background step runs the revision's surviving
-  gate mutant in the RTL bench (about 8 minutes on one core, after the gate
-  assertions' bad case).
+  gate mutant in the RTL bench, after the gate assertions' bad case: on a
+  fresh clone of commit 3cad0c0 with an empty HOME, `.ci/run` passed 42
+  steps, 0 failed, in 1,247 s (21 minutes), the new step 510 s.
 
 Open, or resting on estimates:
 
