@@ -102,6 +102,9 @@ module apb_regs (
     logic        held_write;
     logic [31:0] held_wdata;
     logic [31:0] local_rdata;
+    logic        response_ready;
+    logic        response_slverr;
+    logic [31:0] response_rdata;
 
     // Core side
     logic        request_sync;
@@ -152,33 +155,33 @@ module apb_regs (
     // pending. This is normally the setup phase, but after presetn is
     // released the slave may first see the access phase, which then simply
     // gets a wait state.
-    assign access_start = !core_access && apb_sel && !apb_ready;
+    assign access_start = !core_access && apb_sel && !response_ready;
 
     // APB state machine
     always_ff @(posedge pclk) begin
         if (apb_rst) begin
             core_access <= 1'b0;
             request <= 1'b0;
-            apb_ready <= 1'b0;
-            apb_slverr <= 1'b0;
-            apb_rdata <= '0;
+            response_ready <= 1'b0;
+            response_slverr <= 1'b0;
+            response_rdata <= '0;
         end else begin
-            apb_ready <= 1'b0;
-            apb_slverr <= 1'b0;
-            apb_rdata <= '0;
+            response_ready <= 1'b0;
+            response_slverr <= 1'b0;
+            response_rdata <= '0;
 
             if (core_access) begin
                 if (request && acknowledge_sync) begin
                     core_access <= 1'b0;
                     request <= 1'b0;
-                    apb_ready <= 1'b1;
-                    apb_slverr <= access_error;
-                    apb_rdata <= read_data;
+                    response_ready <= 1'b1;
+                    response_slverr <= access_error;
+                    response_rdata <= read_data;
                 end else if (core_in_reset) begin
                     core_access <= 1'b0;
                     request <= 1'b0;
-                    apb_ready <= 1'b1;
-                    apb_slverr <= 1'b1;
+                    response_ready <= 1'b1;
+                    response_slverr <= 1'b1;
                 end else if (!acknowledge_sync) begin
                     request <= 1'b1;
                 end
@@ -187,15 +190,23 @@ module apb_regs (
                     core_access <= 1'b1;
                     request <= !acknowledge_sync;
                 end else begin
-                    apb_ready <= 1'b1;
-                    apb_slverr <= !local_word;
+                    response_ready <= 1'b1;
+                    response_slverr <= !local_word;
                     if (local_word && !apb_write) begin
-                        apb_rdata <= local_rdata;
+                        response_rdata <= local_rdata;
                     end
                 end
             end
         end
     end
+
+    // The response registers take the synchronized reset one pclk edge after
+    // it falls, and a response loaded on the second edge after presetn falls
+    // is held off the ports: they stay at 0 while the synchronized presetn is
+    // low, so the last access that completes normally completes on that edge.
+    assign apb_ready = response_ready && presetn_sync;
+    assign apb_slverr = response_slverr && presetn_sync;
+    assign apb_rdata = response_rdata & {32{presetn_sync}};
 
     // Held transfer
     always_ff @(posedge pclk) begin

@@ -271,6 +271,9 @@ module jitter_est (
     // Slope a cycle later
     // The slope comes one edge after the timing, from the registered pair,
     // because shift, subtract and two saturations do not fit one clk_half cycle.
+    // The step is divided by 32 rounded toward zero: a negative step gets 31
+    // added before the arithmetic shift, so that a step of -1 to -31 gives a
+    // slope of 0, as one of +1 to +31 does.
     assign step = 17'(timing) - 17'(previous_timing);
     assign step_limited = (step[16] == step[15]) ? step[15:0] : (step[16] ? 16'sh8000 : 16'sh7fff);
 
@@ -278,7 +281,7 @@ module jitter_est (
         if (rst || !processing) begin
             slope <= '0;
         end else if (stage4_last) begin
-            slope <= step_limited >>> 5;
+            slope <= (step_limited + (step_limited[15] ? 16'sd31 : 16'sd0)) >>> 5;
         end
     end
 
