@@ -301,7 +301,7 @@ Blocks and the loop. A block accumulates Q = SUM prod over 16 valid
 samples (23 bits signed). At the end of a block
 
     E_new = sat_16(E - (Q >>> EST_SHIFT))
-    S_new = sat_16(E_new - E) >>> 5      (sign-extended to 16 bits)
+    S_new = sat_16(E_new - E) / 32       (rounded toward zero)
 
 Then the next three processed groups are not accumulated, whatever their
 validity, while the estimate settles, and the next block starts with the
@@ -312,7 +312,10 @@ Output to the phase generator. Let g_last be the group of the 16th valid
 sample of a block. The phase generator takes the update at group
 g_last + 12: acc(g_last + 12) = E_new, and S_new is the slope from then on.
 A block lasts at least 32 groups, so updates never overlap. The slope
-spreads the step over the 32 cycles of a block (S = step / 32).
+spreads the step over the 32 cycles of a block (S = step / 32). Rounding
+toward zero treats both signs alike: a step of -1 to -31 gives S = 0, as one
+of +1 to +31 does, and a step of -40 gives S = -1. In logic, 31 is added to
+a negative step before the arithmetic shift by 5.
 
 With CTRL.EST_EN low at the start, the estimator makes no update, E stays 0
 and the positions are the nominal delays alone.

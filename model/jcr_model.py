@@ -170,7 +170,8 @@ def estimator_updates(groups, settings):
             continue
 
         new_estimate = sat(estimate - (accumulated >> settings.est_shift), 16)
-        slope = sat(new_estimate - estimate, 16) >> 5
+        step = sat(new_estimate - estimate, 16)
+        slope = step // 32 if step >= 0 else -(-step // 32)
         updates.append(Update(group + 12, new_estimate, slope, group))
         estimate = new_estimate
         accumulated = 0

@@ -204,7 +204,7 @@ def test_update_timing_and_slope(rows):
     assert first.group == 46
     assert all(value == 0 for value in result.acc[:46])
     assert result.acc[46] == first.estimate
-    assert first.slope == jcr.sat(first.estimate, 16) >> 5
+    assert first.slope == int(jcr.sat(first.estimate, 16) / 32)
     assert result.acc[47] == first.estimate + first.slope
 
     second = result.updates[1]
@@ -212,6 +212,19 @@ def test_update_timing_and_slope(rows):
     assert result.acc[second.group - 1] == first.estimate + (second.group - 1 - 46) * first.slope
     assert result.acc[second.group] == second.estimate
 
+
+
+@pytest.mark.parametrize("level, step, slope", [(2, -1, 0), (-2, 2, 0), (40, -39, -1), (-40, 40, 1)])
+def test_slope_rounds_toward_zero(level, step, slope):
+    # TONE_FREQ 0 and TONE_PHASE 0x4000 mix every lane 0 sample with SIN[64] = 511
+    groups = [(True, [level, 0, 0, 0])] * 400
+    updates = jcr.estimator_updates(groups, jcr.Estimator(True, 0, 0x4000, 13))
+    assert len(updates) > 4
+    estimate = 0
+    for update in updates:
+        assert update.estimate - estimate == step
+        assert update.slope == slope
+        estimate = update.estimate
 
 def test_settling_groups_are_not_accumulated():
     freq = 0x0C00
