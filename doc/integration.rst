@@ -34,7 +34,7 @@ are not committed.
 =================================== ============================ ===========================================
 file                                view                         serves
 =================================== ============================ ===========================================
-``build/jcr_eco1/final.gds``        layout, cells merged in      the chip's GDS merge
+``build/jcr_eco2/final.gds``        layout, cells merged in      the chip's GDS merge
 ``handoff/jcr.lef``                 abstract: outline, pins,     placement and routing of the chip
                                     obstructions up to M7,
                                     supply pins on M9
@@ -182,6 +182,7 @@ a compact and a release 1.3 corrector cannot be abutted bit for bit.
 ``build/jcr_compact/views`` (the 1.41 GHz grade only), and
 ``handoff/compact/`` holds its abstract (``jcr.lef``), timing models
 (``jcr_1410_SS.lib``, ``jcr_1410_FF.lib``) and pin table (``pins.csv``).
+Its GDS for the chip's merge is ``build/jcr_compact/final.gds``.
 The sign-off configuration ``signoff/jcr_compact.toml`` proves them equal
 to the ones just built. The views are made and checked as release 1.3's.
 
@@ -199,7 +200,8 @@ cell, wire and tree branch is the compact's, and 72 nets are routed again.
 
 ``make JCR_LAYOUT=compact_lp views`` writes its views into
 ``build/jcr_compact_lp/views``, and ``handoff/compact_lp/`` holds its
-abstract, timing models at SS and FF and pin table. The sign-off
+abstract, timing models at SS and FF and pin table. Its GDS for the chip's
+merge is ``build/jcr_compact_lp/final.gds``. The sign-off
 configuration ``signoff/jcr_compact_lp.toml`` proves them equal to the ones
 just built, and ``make JCR_LAYOUT=compact_lp dropin-check`` compares them
 with the compact's committed views:
@@ -226,8 +228,10 @@ Outline and supplies
 The die is 283.122 x 142.020 um (40,209 um2) and the core 280.962 x
 139.860 um, 1.08 um inside it. The outline is frozen. VDD and VSS enter on
 M9 (13 pin shapes each), and the block's grid has M1 and M2 rails, M5 and
-M6 straps and an M8 and M9 mesh. Signal routing stays at M7 and below, so
-the chip can route over the block on M8 and M9 away from the supply pins.
+M6 straps and an M8 and M9 mesh. Signal routing stays at M7 and below. M8
+is taken by the block's supply mesh and obstructed over the whole core in
+the abstract, so the chip can route over the block on M9 alone, between the
+supply pins.
 
 Static IR drop must stay within 3% of the supply on each rail. Release 1.0
 gave the block 1.93% of it and the chip the remaining 1.07%, and both

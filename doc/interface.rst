@@ -98,8 +98,10 @@ Addresses are byte offsets of 32-bit registers. Unmapped and unaligned
 addresses (bits 1:0 not 0) complete with ``apb_slverr``. The slave does not
 read ``apb_enable``: it starts a transfer on the first cycle that
 ``apb_sel`` is high and answers in the following cycles, which by the
-protocol are the access phase. Reserved bits read 0 and ignore writes. All core registers
-reset to 0 with the core reset.
+protocol are the access phase. Reserved bits read 0 and ignore writes. A
+write to a read-only register (ID, LOCAL_STATUS, SWAP_COUNT, EST_TIMING,
+HOLD) completes with OKAY and has no effect. All core registers reset to 0
+with the core reset.
 
 ======= ============== ==== ====================================================
 offset  name           type contents
@@ -162,8 +164,9 @@ before the write completes.
 TONE_FREQ, TONE_PHASE and EST_SHIFT. A write while RUN is 1 completes with
 ``apb_slverr`` and no effect.
 
-NOM_DELAYk, TONE_AMP, MU_SHIFT. Writable at any time. A NOM_DELAY takes
-effect for the datapath within 4 clk_core cycles. A calibration round
+NOM_DELAYk, TONE_AMP, MU_SHIFT. Writable at any time. The datapath takes a
+new NOM_DELAY from a group between the write's setup phase and 4 clk_core
+cycles after the write completes, each group whole. A calibration round
 latches TONE_AMP, MU_SHIFT, TONE_FREQ and its lane's NOM_DELAY when it starts.
 
 CMD. Writing a code starts a command (specification, Commands). The write
@@ -195,10 +198,10 @@ TONE_FREQ, TONE_PHASE, EST_SHIFT write   apb_slverr, no effect
 while running
 any core register access while the core  apb_slverr at once, no effect, rdata 0
 is in reset (CORE_IN_RESET set)
-core register access in progress when    the pclk side sees CORE_IN_RESET within 3 pclk cycles
-rst_core_n is asserted                   and completes the access with apb_slverr; whether the
-                                         core had already acted on a write is free, and the core
-                                         state is reset anyway
+core register access in progress when    completes by the fifth pclk edge after rst_core_n falls:
+rst_core_n is asserted                   with OKAY and the core's response if the core had
+                                         answered it before the reset, otherwise with apb_slverr;
+                                         the core state is reset anyway
 access that starts in the first cycles   apb_slverr while CORE_IN_RESET is still set (it clears 2
 after the core leaves reset              to 3 pclk cycles after the core leaves reset), otherwise
                                          a normal access; each outcome is whole
@@ -208,8 +211,8 @@ presetn asserted during an access        presetn acts after its two-stage synchr
                                          response; a write may or may not have taken effect in the
                                          core, nothing else changes there, and the core side returns
                                          to idle
-access in the first cycle after presetn  a normal access
-is released
+access in the first cycle after presetn  a normal access, answered after up to two wait states while
+is released                              the slave's reset synchronizer clears
 swap during a LOAD                       cannot happen: SWAP is refused while BUSY
 ADC traffic during LOAD, SWAP, CAL       no gap, no stall; each corrected group uses one bank
 core reset during a round                the round is abandoned, bank A is active, the

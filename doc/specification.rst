@@ -230,9 +230,9 @@ common to all four lanes and flips only by a swap. After reset bank A is
 active.
 
 The coefficient register at edge 4 takes the row of the active bank. Its
-parity is checked, the result is registered at edge 5 for valid groups
-only, and a mismatch sets the lane's sticky parity-error flag
-(STATUS.LANE_PARITY_ERROR). In release 1.1 the row is used as read, and the
+parity is checked, the result is registered at edge 5 for groups whose
+seven-group window is valid only (see Group validity), and a mismatch sets
+the lane's sticky parity-error flag (STATUS.LANE_PARITY_ERROR). In release 1.1 the row is used as read, and the
 check only reports. ECO 1 drops the group instead (see Group validity), and
 the error also sets STATUS.CAL_BLOCKED (see Update pass). The lane's flag
 is set as before. With KEEP_BAD_ROWS set (ECO 2) the row is used as read
@@ -342,21 +342,32 @@ and LOAD_COEF0 to LOAD_COEF5 (interface specification). A command written
 while STATUS.BUSY is high completes with ``apb_slverr`` and has no effect,
 except STOP.
 
-======= ==== =================================================================
-command code effect
-======= ==== =================================================================
-LOAD    1    writes one row, built from LOAD_COEF with parity, to rows FIRST
-             to LAST of every lane in LANES. While running it writes the shadow
-             banks only, while stopped both banks. CMD_LANES.INJECT inverts the
-             parity bit of tap 0 in the written rows (a test of the checks).
-SWAP    2    one bank swap (below)
-CAL     3    one calibration round over the lanes in LANES, in order 0 to 3
-READROW 4    reads row FIRST of lane LANE into HOLD: the shadow bank, or the
-             active bank if CMD_LANES.ACTIVE is set (only while stopped)
-READREC 5    reads capture record FIRST into HOLD
-STOP    6    ends a running round after the current lane's update pass B;
-             without a round it has no effect
-======= ==== =================================================================
+======= ==== ========= =======================================================
+command code BUSY      effect
+======= ==== ========= =======================================================
+LOAD    1    N + 2.25  writes one row, built from LOAD_COEF with parity, to
+                       rows FIRST to LAST of every lane in LANES. While running
+                       it writes the shadow banks only, while stopped both
+                       banks. CMD_LANES.INJECT inverts the parity bit of tap 0
+                       in the written rows (a test of the checks).
+SWAP    2    2.25      one bank swap (below)
+CAL     3    per lane  one calibration round over the lanes in LANES, in order
+             (below)   0 to 3
+READROW 4    4.25      reads row FIRST of lane LANE into HOLD: the shadow bank,
+                       or the active bank if CMD_LANES.ACTIVE is set (only
+                       while stopped)
+READREC 5    3.25      reads capture record FIRST into HOLD
+STOP    6              ends a running round after the current lane's update
+                       pass B; without a round it has no effect
+======= ==== ========= =======================================================
+
+The BUSY column gives the longest time in clk_quarter cycles from the
+command's acceptance, the clk_core edge at which the register file takes
+it, to the clk_core edge after which STATUS.BUSY reads 0, with N = LAST -
+FIRST + 1 rows. SWAP takes the same time running or stopped. With pclk at
+100 MHz and clk_core at 1.41 GHz, a STATUS read right after the CMD write
+samples BUSY about 83 clk_core cycles after acceptance, so it already finds
+BUSY low after a SWAP, READROW, READREC or a LOAD of up to about 18 rows.
 
 A command completes with ``apb_slverr`` and no effect when:
 LOAD has FIRST greater than LAST or an empty LANES; CAL is given while
@@ -401,6 +412,16 @@ MU_SHIFT, TONE_AMP, TONE_FREQ and the lane's NOM_DELAY are latched when the
 round starts and hold through the last pass B, so both passes use the same
 settings. STOP, and a LOAD (refused while busy), act only between lanes, after
 pass B.
+
+A round takes at most 69,908 clk_quarter cycles a lane (about 198 us at
+1.41 GHz), when the 256 valid records fall on 256 different rows. The
+capture takes 513 cycles whatever the traffic, and each pass then scans the
+buffer once for each row that has a valid record, from the row's first
+record to the end, so the time grows with the number of such rows R. With
+the rows' first records at the start of the buffer, a lane takes 1,555 +
+523 R - R^2 cycles for R of 3 or more, and 2,071 cycles with every record on
+one row. A round over several lanes takes the sum of its lanes, and BUSY
+ends 1.25 cycles after the last lane.
 
 Capture record
 ~~~~~~~~~~~~~~
@@ -459,7 +480,9 @@ and fresh parity. Rows without a valid record are not touched. Records
 whose valid bit is 0 are skipped in both passes. Because each row is
 written once from the sum of all its records, an error that is small for
 each record still moves the coefficients once enough records agree, and
-the result does not depend on the order in which rows are visited.
+the result does not depend on the order in which rows are visited. Rows
+are visited in the order of their first valid record in the capture
+buffer.
 
 Parity error in a pass. If a row that the engine reads fails parity, the
 engine writes nothing back for it, ends the round at once without a
@@ -585,7 +608,8 @@ in reset (clk_quarter at P+5 and P+9), and no domain leaves reset while
 another that it samples is still in reset. While the synchronized reset is
 asserted the divider counter is 0 and the divided clocks are stopped.
 
-In reset, and while rst_core_n is low:
+From the fourth clk_core edge after rst_core_n falls until the core leaves
+reset:
 
 - ADC groups are dropped, ``corr_valid`` and ``corr_data`` are 0;
 - the engine's chip enables on the shadow banks and capture macros are low;
@@ -593,8 +617,9 @@ In reset, and while rst_core_n is low:
 - the register file's core registers return to their reset values, the
   corrector is stopped (RUN = 0), bank A is active, and any command is
   abandoned;
-- an APB access to a core register completes with ``apb_slverr`` and no
-  effect.
+- an APB access to a core register that starts after CORE_IN_RESET is
+  set completes with ``apb_slverr`` and no effect (one in progress when
+  rst_core_n falls: interface specification, Requests that meet).
 
 A core reset can cut a calibration round between its passes, leaving a
 lane's banks different. The corrector therefore leaves reset stopped, and

@@ -355,8 +355,8 @@ def reference(nco, settings):
 def update_pass(rows, records, settings):
     """One update pass over a lane's shadow bank (a list of 256 row words).
 
-    Rows are visited in ascending order. On a parity error the pass stops at that row,
-    which is left as it was, and rows written before it keep their new value.
+    Rows are visited in the order of their first valid record. On a parity error the pass stops at
+    that row, which is left as it was, and rows written before it keep their new value.
     """
     sums = {}
     for record in records:
@@ -371,7 +371,7 @@ def update_pass(rows, records, settings):
     written = []
     rounding = (1 << (settings.mu_shift - 1)) if settings.mu_shift else 0
 
-    for phase in sorted(sums):
+    for phase in sums:
         if not row_parity_ok(new_rows[phase]):
             return PassResult(new_rows, written, phase)
         coefs, _ = split_row(new_rows[phase])

@@ -326,7 +326,12 @@ def test_update_independent_of_record_order(rows):
     shuffled = list(records)
     random.Random(5).shuffle(shuffled)
     assert jcr.update_pass(rows, shuffled, settings).rows == forward.rows
-    assert forward.written == [0x10, 0xA5, 0xA6]
+    first_valid = []
+    for record in records:
+        if record.valid and record.phase not in first_valid:
+            first_valid.append(record.phase)
+    assert forward.written == first_valid
+    assert sorted(first_valid) == [0x10, 0xA5, 0xA6]
     assert forward.rows[0xA5] != rows[0xA5]
 
 
@@ -354,6 +359,17 @@ def test_parity_error_stops_pass(rows):
     assert result.parity_error_row == 0x20
     assert result.written == [0x10]
     assert result.rows[0x20] == bad[0x20]
+    assert result.rows[0x30] == bad[0x30]
+
+
+def test_rows_visited_in_order_of_first_record(rows):
+    bad = list(rows)
+    bad[0x40] ^= 1 << 3
+    settings = jcr.CalSettings(mu_shift=2, tone_amp=0, tone_freq=0, nom_delay=0)
+    records = flat_records(0x40, 4, 5, 7) + flat_records(0x30, 4, 5, 7)
+    result = jcr.update_pass(bad, records, settings)
+    assert result.parity_error_row == 0x40
+    assert result.written == []
     assert result.rows[0x30] == bad[0x30]
 
 

@@ -419,8 +419,11 @@ checks run in `make signoff-previous`.
 `JCR_ECO=eco1`, `build/jcr_eco2/views` with `JCR_ECO=eco2`) the abstract LEF, the SPEF at SS
 and FF, the routed netlist, the pin table, and for each grade (1410, 1600)
 a timing model at SS and FF (`jcr_1600_SS.lib`) and a stand-alone SDC for
-each mode and corner (`jcr_1600_func_SS.sdc`). The GDS is
-`build/jcr/final.gds`, one for both grades. The LEF, the four timing models
+each mode and corner (`jcr_1600_func_SS.sdc`). The GDS of each release
+handed over, the file that its sign-off configurations judge, is
+`build/jcr_eco2/final.gds` for release 1.3 (both grades),
+`build/jcr_compact/final.gds` for release 1.4 and
+`build/jcr_compact_lp/final.gds` for release 1.5. The LEF, the four timing models
 and the pin table are committed in `handoff/`, from ECO 2's layout. With
 `JCR_LAYOUT=compact` the views go to `build/jcr_compact/views`, at 1.41 GHz
 only, and the LEF, two timing models and pin table are committed in
