@@ -277,7 +277,8 @@ package jcr_model_pkg;
                         model_count++;
                         if (model_count == 16) begin
                             new_estimate = int'(saturate(longint'(model_estimate) - (model_q >>> run_est_shift), 16));
-                            new_slope = int'(saturate(longint'(new_estimate) - longint'(model_estimate), 16)) >>> 5;
+                            // Integer division rounds toward zero, so a step of -1 to -31 gives a slope of 0
+                            new_slope = int'(saturate(longint'(new_estimate) - longint'(model_estimate), 16)) / 32;
                             model_estimate = new_estimate;
                             model_q = 0;
                             model_count = 0;
@@ -460,12 +461,14 @@ package jcr_model_pkg;
             return dut[255:120] === reference[255:120];
         endfunction
 
-        // One update pass over the capture buffer, rows in ascending order
+        // One update pass over the capture buffer, rows in the order of their first valid record
         function void model_pass(int lane, int first_group, int target_bank, int nominal, int freq,
                                  int amplitude, int mu, output bit parity_error, output int error_row);
             longint gradient [256][12];
             longint rounded [256][12];
             bit touched [256];
+            int order [256];
+            int visits;
             int g;
             int position;
             int row;
@@ -488,6 +491,7 @@ package jcr_model_pkg;
                     rounded[r][t] = 0;
                 end
             end
+            visits = 0;
             cal_records_valid = 0;
             cal_single_row = -2;
             /* verilator unroll_disable */
@@ -501,6 +505,10 @@ package jcr_model_pkg;
                 else if (cal_single_row != row) cal_single_row = -1;
                 y = int'($signed(record[135:120]));
                 error = y - reference_sample(int'(record[179:164]), nominal, freq, amplitude);
+                if (!touched[row]) begin
+                    order[visits] = row;
+                    visits++;
+                end
                 touched[row] = 1;
                 /* verilator unroll_disable */
                 for (int t = 0; t < TAPS; t++) begin
@@ -512,8 +520,9 @@ package jcr_model_pkg;
             cal_taps_moved = 0;
             cal_taps_moved_per_record = 0;
             /* verilator unroll_disable */
-            for (int r = 0; r < 256; r++) begin
-                if (!touched[r]) continue;
+            for (int k = 0; k < visits; k++) begin
+                int r;
+                r = order[k];
                 if (!row_parity_ok(bank[target_bank][lane][r])) begin
                     parity_error = 1;
                     error_row = r;

@@ -263,6 +263,8 @@ module jcr_tb;
     bit          apb_check_live = 0;
     realtime     presetn_fall_time = 0.0;
     bit          apb_in_access = 0;
+    bit          apb_hold_in_reset = 0;
+    int          apb_last_reset_edge;
 
     bit          apb_request = 0;
     bit          apb_request_write;
@@ -286,8 +288,17 @@ module jcr_tb;
         apb_request = 0;
     end
 
+    // pclk rising edges since presetn fell, 0 while it is high, called on a rising edge
+    function automatic int presetn_edges();
+        if (presetn === 1'b1) return 0;
+        return int'($floor(($realtime - presetn_fall_time) / pclk_period)) + 1;
+    endfunction
+
+    // With apb_hold_in_reset the master takes presetn through a two-stage synchronizer of its own: it goes on
+    // over the first two pclk edges after presetn falls and leaves the bus idle after the second
     task automatic apb_serve(input bit write, input int address, input logic [31:0] data, input bit immediate);
         int waits;
+        int reset_edge;
         if (!immediate && $realtime != apb_free_time) @(negedge pclk);
         apb_sel = 1'b1;
         apb_enable = 1'b0;
@@ -299,18 +310,23 @@ module jcr_tb;
         apb_last_dropped = 0;
         apb_in_access = 1;
         @(posedge pclk);
-        if (presetn !== 1'b1) apb_last_dropped = 1;
+        if (presetn_edges() > (apb_hold_in_reset ? 1 : 0)) apb_last_dropped = 1;
         waits = 0;
         if (!apb_last_dropped) begin
             @(negedge pclk);
             apb_enable = 1'b1;
             forever begin
                 @(posedge pclk);
-                if (presetn !== 1'b1) begin
+                reset_edge = presetn_edges();
+                if (reset_edge > (apb_hold_in_reset ? 2 : 0)) begin
                     apb_last_dropped = 1;
                     break;
                 end
                 if (apb_ready === 1'b1) break;
+                if (reset_edge == 2) begin
+                    apb_last_dropped = 1;
+                    break;
+                end
                 waits++;
                 if (waits > APB_TIMEOUT) begin
                     finding("apb timeout", $sformatf("no apb_ready within %0d pclk cycles at address %h", APB_TIMEOUT, address));
@@ -322,6 +338,7 @@ module jcr_tb;
         apb_last_rdata = apb_rdata;
         apb_last_error = (apb_slverr === 1'b1);
         apb_last_waits = waits;
+        apb_last_reset_edge = presetn_edges();
         apb_done_edge = edge_count;
         apb_done_time = $realtime;
         apb_in_access = 0;
@@ -341,10 +358,10 @@ module jcr_tb;
     // Protocol checks on every pclk edge
     always @(posedge pclk) begin
         if (apb_check_live) begin
-            // presetn acts through its two-stage synchronizer, so the slave may still answer on the
-            // first two pclk edges after it falls, which shows until the third
+            // presetn acts through its two-stage synchronizer, so an access may still complete on the
+            // first two pclk edges after it falls, and on no later one
             if (apb_ready !== 1'b0 && !(apb_sel === 1'b1 && apb_enable === 1'b1 && presetn === 1'b1)
-                && !(presetn !== 1'b1 && $realtime - presetn_fall_time < 3.0 * pclk_period))
+                && !(presetn_edges() inside {1, 2}))
                 finding("apb_ready outside access", $sformatf("apb_ready is high outside an access phase, apb_sel %b apb_enable %b presetn %b, %0.1f ns after presetn fell (interface, APB)",
                                                               apb_sel, apb_enable, presetn, $realtime - presetn_fall_time));
             if (apb_ready === 1'b0 && (apb_slverr !== 1'b0 || apb_rdata !== 32'h0))
@@ -1041,6 +1058,12 @@ module jcr_tb;
         return make_row(coef, 0);
     endfunction
 
+    task automatic load_coded_rows();
+        /* verilator unroll_disable */
+        for (int p = 0; p < 256; p++) load_row(p, p, 15, coded_row(p));
+        wait_idle();
+    endtask
+
     task automatic load_uniform(row_t row, int lanes = 15);
         load_row(0, 255, lanes, row);
         wait_idle();
@@ -1350,8 +1373,110 @@ module jcr_tb;
         if (apb_last_error || apb_last_rdata !== 32'h2E0)
             finding("apb reset", $sformatf("NOM_DELAY1 read after presetn: slverr %0d data %h, expected 2E0", apb_last_error, apb_last_rdata));
         expect_reg(ADDR_NOM_DELAY0, 32'h1C0, "NOM_DELAY0 kept through presetn");
+        run_apb_reset_response();
         run_groups(300);
         stop_run();
+    endtask
+
+    // Responses loaded on the pclk edges around a fall of presetn, with a master that holds the bus over
+    // the first two edges after the fall
+    task automatic run_apb_reset_response();
+        int addresses [5];
+        bit writes [5];
+        logic [31:0] values [5];
+        bit errors [5];
+        int waits;
+        int last_edge;
+        bit started;
+
+        started = !run_enabled;
+        if (started) begin
+            load_uniform(kernel_file[8'h40]);
+            setup_common(11'h1C0, 11'h2E0, 11'h0A0, 11'h340);
+            tone_traffic(0.061, 320.0, 4);
+            start_run(0);
+        end
+        write_reg(ADDR_TONE_AMP, 32'h5A3C);
+
+        // A core register, the two local ones, an unmapped address and a write refused while running
+        addresses = '{ADDR_TONE_AMP, ADDR_ID, ADDR_LOCAL_STATUS, 12'h00C, ADDR_TONE_FREQ};
+        writes = '{0, 0, 0, 0, 1};
+        values = '{32'h5A3C, ID_VALUE, 32'h0, 32'h0, 32'h0};
+        errors = '{0, 0, 0, 1, 1};
+        apb_hold_in_reset = 1;
+        /* verilator unroll_disable */
+        foreach (addresses[i]) begin
+            // A core access waits a cycle longer right after another one, so every access here follows an
+            // idle cycle
+            @(negedge pclk);
+            apb_transfer(writes[i], addresses[i], 32'h1234, 1);
+            if (apb_last_error != errors[i] || (!writes[i] && apb_last_rdata !== values[i]))
+                finding("apb response", $sformatf("access %h (write %0d): slverr %0d rdata %h, expected slverr %0d rdata %h",
+                                                  addresses[i], writes[i], apb_last_error,
+                                                  apb_last_rdata, errors[i], values[i]));
+
+            // The response loads as many edges after the setup edge as there are wait states, and the
+            // master starts nothing after E2
+            waits = apb_last_waits;
+            last_edge = (waits + 2 < 3) ? waits + 2 : 3;
+            /* verilator unroll_disable */
+            for (int load_edge = 0; load_edge <= last_edge; load_edge++) begin
+                access_across_presetn(writes[i], addresses[i], values[i], errors[i], waits, load_edge);
+                expect_reg(ADDR_TONE_AMP, 32'h5A3C, "TONE_AMP after presetn");
+            end
+        end
+        apb_hold_in_reset = 0;
+        expect_reg(ADDR_TONE_FREQ, reg_value[ADDR_TONE_FREQ >> 2], "TONE_FREQ after refused writes across presetn");
+        if (started) stop_run();
+    endtask
+
+    // presetn falls 2.4 ns after pclk edge E0, placed so that the slave loads its response on E(load_edge).
+    // One loaded on E0 or E1 completes normally on the next edge, and a later one shows nothing.
+    task automatic access_across_presetn(bit write, int address, logic [31:0] value, bit error, int waits, int load_edge);
+        int fall_edge;
+        int setup_edge;
+        logic late_ready;
+        logic late_error;
+        logic late_sel;
+        logic [31:0] late_rdata;
+        string what;
+
+        // Edges counted from the next falling edge of pclk
+        fall_edge = (waits > load_edge) ? 1 + waits - load_edge : 1;
+        setup_edge = fall_edge + load_edge - waits;
+        what = $sformatf("access %h (write %0d) with its response loaded on E%0d", address, write, load_edge);
+        @(negedge pclk);
+        fork
+            begin
+                repeat (setup_edge - 1) @(negedge pclk);
+                apb_transfer(write, address, 32'h1234, 1);
+            end
+            begin
+                repeat (fall_edge) @(posedge pclk);
+                #(0.24 * pclk_period);
+                presetn = 1'b0;
+                presetn_fall_time = $realtime;
+                repeat (3) @(posedge pclk);
+                late_ready = apb_ready;
+                late_error = apb_slverr;
+                late_rdata = apb_rdata;
+                late_sel = apb_sel;
+                repeat (APB_RESET_CYCLES - 3) @(posedge pclk);
+                #(0.3 * pclk_period);
+                presetn = 1'b1;
+            end
+        join
+
+        if (load_edge < 2 && (apb_last_dropped || apb_last_reset_edge != load_edge + 1))
+            finding("apb reset", $sformatf("%s: %s, expected to complete on E%0d (interface, Requests that meet)", what,
+                                           apb_last_dropped ? "dropped" : $sformatf("completed on E%0d", apb_last_reset_edge),
+                                           load_edge + 1));
+        else if (load_edge < 2 && (apb_last_error != error || (!write && apb_last_rdata !== value)))
+            finding("apb reset", $sformatf("%s: slverr %0d rdata %h, expected slverr %0d rdata %h", what,
+                                           apb_last_error, apb_last_rdata, error, value));
+        if (late_ready !== 1'b0 || late_error !== 1'b0 || late_rdata !== 32'h0)
+            finding("apb reset", $sformatf("%s: apb_ready %b apb_slverr %b apb_rdata %h on E3 with apb_sel %b, expected no response after E2 (interface, Requests that meet)",
+                                           what, late_ready, late_error, late_rdata, late_sel));
     endtask
 
     // Both resets from a random start, then a core reset swept over a register transfer
@@ -1485,9 +1610,7 @@ module jcr_tb;
         int found;
 
         bring_up();
-        /* verilator unroll_disable */
-        for (int p = 0; p < 256; p++) load_row(p, p, 15, coded_row(p));
-        wait_idle();
+        load_coded_rows();
 
         // Nominal delay steps across s/255 to s+1/0 and back
         lanes_base = '{11'h1FF, 11'h2FF, 11'h0FF, 11'h6FF};
@@ -1550,6 +1673,74 @@ module jcr_tb;
         if (model.shift_low_seen == 0 || model.shift_high_seen == 0)
             finding("bench coverage", "positions did not reach both ends of the shift range");
         stop_run();
+        run_slope_rounding();
+    endtask
+
+    function automatic real lane0_phase(int level);
+        return $acos(real'(level) / tone_amplitude) / (2.0 * 3.14159265358979323846);
+    endfunction
+
+    // Estimator steps of both signs, shorter and longer than 32, on the coded rows
+    task automatic run_slope_rounding();
+        int levels [5];
+        int blocks [5];
+        int updates [4];
+        int step;
+        int slope;
+        int update_group;
+        int found;
+        logic [31:0] data;
+
+        // A block of sixteen lane 0 samples of v gives Q >>> 13 = (16 * 511 * v) >>> 13 with TONE_FREQ 0,
+        // TONE_PHASE 0x4000 and EST_SHIFT 13, so levels 2, -2, 40 and -40 step E by -1, +2, -39 and +40
+        levels = '{2, -2, 40, -40, 2};
+        blocks = '{5, 4, 5, 5, 3};
+        setup_common(11'h400, 11'h3C3, 11'h455, 11'h4A0);
+        write_reg(ADDR_TONE_FREQ, 32'h0);
+        write_reg(ADDR_TONE_PHASE, 32'h4000);
+        write_reg(ADDR_EST_SHIFT, 32'd13);
+
+        // A quarter cycle per sample holds every lane at a constant, lane 0 at the level and lanes 1 and 3
+        // near -400 and 400, where the coded rows' outputs are far apart
+        tone_traffic(0.25, 400.0, 0);
+        tone_phase0 = lane0_phase(levels[0]);
+        start_run(1);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 5; i++) begin
+            tone_phase0 = lane0_phase(levels[i]);
+            run_groups(38 * blocks[i]);
+        end
+        read_reg(ADDR_EST_TIMING, data);
+        model.model_advance(edge_count);
+        found = 0;
+        /* verilator unroll_disable */
+        for (int g = apb_start_edge - 80; g <= apb_done_edge; g++)
+            if (16'(model.estimate_history[g]) === data[15:0]) found = 1;
+        if (!found)
+            finding("estimate", $sformatf("EST_TIMING reads %h, the model's estimate near that time is %h", data, 16'(model.model_estimate)));
+        stop_run();
+
+        // Updates by step, each taken at its group with the slope rounded toward zero
+        updates = '{0, 0, 0, 0};
+        /* verilator unroll_disable */
+        for (int g = model.run_start + 1; g + 12 < model.run_end; g++) begin
+            if (model.estimate_history[g] == model.estimate_history[g - 1]) continue;
+            step = model.estimate_history[g] - model.estimate_history[g - 1];
+            update_group = g + 11;
+            slope = model.acc_history[update_group + 1] - model.acc_history[update_group];
+            if (model.acc_history[update_group] != model.estimate_history[g] || slope != step / 32)
+                finding("bench model", $sformatf("update at group %0d: acc %0d then slope %0d, expected %0d and %0d",
+                                                 update_group, model.acc_history[update_group], slope,
+                                                 model.estimate_history[g], step / 32));
+            if (step < -31) updates[0]++;
+            else if (step < 0) updates[1]++;
+            else if (step < 32) updates[2]++;
+            else updates[3]++;
+        end
+        note($sformatf("estimator updates with steps below -31: %0d, -31 to -1: %0d, 1 to 31: %0d, above 31: %0d",
+                       updates[0], updates[1], updates[2], updates[3]));
+        if (updates[0] < 2 || updates[1] < 2 || updates[2] < 2 || updates[3] < 2)
+            finding("bench coverage", "fewer than two estimator updates in some range of steps");
     endtask
 
     // Names the group whose corrected sample a record's y field holds, when that is another group
@@ -2130,9 +2321,18 @@ module jcr_tb;
             "workload":    run_workload();
             "core_reset":  run_core_reset();
             "apb_reset":   run_apb_reset();
+            "apb_reset_response": begin
+                bring_up();
+                run_apb_reset_response();
+            end
             "reset_both":  run_reset_both();
             "power_up":    run_power_up();
             "phase":       run_phase();
+            "slope_rounding": begin
+                bring_up();
+                load_coded_rows();
+                run_slope_rounding();
+            end
             "capture":     run_capture();
             "swap":        run_swap();
             "cal":         run_cal();
