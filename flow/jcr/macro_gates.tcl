@@ -11,11 +11,13 @@
 # scan_en through trees of their own, from the reset register's output and the scan_en port's buffer, with a
 # buffer for each unit's gates: tapped further down, the two nets' copies slowed thousands of paths, the
 # test enable's setup was missed by 70 ps, and the scan_en port's setup arc grew by 6 ps. ICGx8DC in LVT
-# also raised the clock pin's low pulse width in the timing models by 31 to 37 ps.
+# also raised the clock pin's low pulse width in the timing models by 31 to 37 ps. The reset's root is an INVx3
+# beside the register: an INVx8 loaded the register's output with 4.7 fF more, which took up to 28 ps off the
+# core reset's paths into lane 0's macros and 16.5 ps off the worst setup slack.
 
 set gate_master ICGx5_ASAP7_75t_L
 set enable_master OR2x2_ASAP7_75t_R
-set root_masters {reset INVx8_ASAP7_75t_L scan_en BUFx12f_ASAP7_75t_L}
+set root_masters {reset INVx3_ASAP7_75t_L scan_en BUFx12f_ASAP7_75t_L}
 set copy_master BUFx6f_ASAP7_75t_L
 set port_shift_limit 5.0
 set port_slack_limit 5.0
@@ -189,3 +191,18 @@ foreach macro $macros {
     lappend ::eco_changed_nets $leaf_net
     lappend gate_report [list $macro $leaf_name $target]
 }
+
+# The tree nets above the gates keep their wires, and the router joins each gate's clock pin to the wire as it
+# stands. Routed again from scratch, a tree net took a new path, and the leaf buffers beside the gate on it moved
+# two port registers' clocks by 5 ps.
+set tree_nets {}
+foreach macro $macros {
+    lappend tree_nets [[eco_pin_net [eco_inst [file dirname $macro]/u_gate/u_cell] CLK] getName]
+}
+set changed {}
+foreach net $::eco_changed_nets {
+    if {[$net getName] ni $tree_nets} {
+        lappend changed $net
+    }
+}
+set ::eco_changed_nets $changed

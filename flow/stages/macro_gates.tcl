@@ -28,9 +28,9 @@ eco_setup [lindex $filler_cells end]
 source flow/jcr/macro_gates.tcl
 check_placement -verbose
 
-# Every net whose pins changed is routed again. The new nets keep three times the usual spacing, because the
-# reset branch of lane 2's gates, routed at the usual spacing beside corr_data[43]'s output net, took 5.3 ps
-# off that port's arc.
+# Every net whose pins changed is routed again, but for the tree nets above the gates. The new nets keep three
+# times the usual spacing, because the reset branch of lane 2's gates, routed at the usual spacing beside
+# corr_data[43]'s output net, took 5.3 ps off that port's arc.
 create_ndr -name macro_gate_spacing -spacing *3
 foreach net $::eco_new_nets {
     assign_ndr -ndr macro_gate_spacing -net [$net getName]
