@@ -7,7 +7,7 @@
 start = "build/jcr_eco1/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_32_11_SDFHx1"]
+except = ["spare_60_11_SDFHx1"]
 reason = "the spare flop that holds KEEP_BAD_ROWS joins the clock leaf of the CTRL register's flops, as a new sink of the tree; no clock cell or wire changes for it beyond that leaf"
 
 # Metal alone: no cell added, moved, resized or removed

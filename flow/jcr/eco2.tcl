@@ -155,13 +155,40 @@ proc is_copy {net source inverted} {
     expr {[list $net $inverted] in [net_copies $source]}
 }
 
-# The copy of a net with the given polarity whose driver is nearest (x, y)
+# Whether a net's wire has a shape on M6 or above, which ECO 2 holds
+proc wire_above_m5 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 5} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The copy of a net with the given polarity whose driver is nearest (x, y), among those whose wire stays on M5
+# and below, since the copy is routed again
 proc nearest_copy {net inverted x y} {
     set best {}
     set best_distance {}
     foreach copy [net_copies $net] {
         lassign $copy candidate polarity
-        if {$polarity != $inverted} {
+        if {$polarity != $inverted || [wire_above_m5 $candidate]} {
             continue
         }
         lassign [eco_center [net_driver $candidate]] cx cy
@@ -173,6 +200,34 @@ proc nearest_copy {net inverted x y} {
     }
     if {$best eq ""} {
         error "no copy of [$net getName] with polarity $inverted"
+    }
+    return $best
+}
+
+# The copy of a net with the given polarity, within reach of (x, y) and on M5 and below, whose late arrival is
+# earliest; the nearest copy if none is within reach
+proc earliest_copy {net inverted x y} {
+    set best {}
+    set best_arrival {}
+    foreach copy [net_copies $net] {
+        lassign $copy candidate polarity
+        if {$polarity != $inverted || [wire_above_m5 $candidate]} {
+            continue
+        }
+        set driver [net_driver $candidate]
+        lassign [eco_center $driver] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > $::reach} {
+            continue
+        }
+        set pin [get_pins -of_objects [get_nets [string map {\\ {}} [$candidate getName]]] -filter "direction == output"]
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {$best_arrival eq "" || $arrival < $best_arrival} {
+            set best $candidate
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        return [nearest_copy $net $inverted $x $y]
     }
     return $best
 }
@@ -275,21 +330,65 @@ eco_connect $successor SI $keep_n
 set ::eco_chains [linsert $::eco_chains [expr {$position + 1}] \
     [list $chain {} [string map {\\ ""} [$keep getName]] clk_core]]
 
-# Read-back: read_data[2]'s next state is (A1 & A2 & A3) | (B1 & B2), with A1 access_pending, A2 bit 2 of the
-# read mux (0 for CTRL), A3 a read, B1 read_data[2] and B2 access_pending's complement. The read mux is the
-# slowest path into the register, so the new term goes into the hold term instead. B1 and B2 both take
-# (access_pending and a read and KEEP_BAD_ROWS and CTRL addressed) or (not access_pending and read_data[2]),
-# in which the late address decode passes one gate.
-set read_next [net_driver [eco_pin_net $read_data_2 D]]
-expect {[string match AO32* [master_of $read_next]]} "read_data\[2\]'s D is not an AO32"
+# Read-back: read_data[2] takes access_pending and a read and bit 2 of the read mux (0 for CTRL), or holds
+# while access_pending is low. Synthesis gives its next state in one of two forms, and the new term joins each
+# away from the late address decode where it can:
+# - (A1 & A2 & A3) | (B1 & B2), with A1 access_pending, A2 the mux bit, A3 a read, B1 read_data[2] and B2
+#   access_pending's complement (release 1.1's RTL up to commit 88ab864). The mux is the slowest path into the
+#   register, so the new term goes into the hold term: B1 and B2 both take (access_pending and a read and
+#   KEEP_BAD_ROWS and CTRL addressed) or (not access_pending and read_data[2]).
+# - an inverter of (A1 | A2 | A3) & (B1 | B2 | B3), with access_pending and read_data[2]'s complement on the
+#   A side, and on the B side access_pending's complement, a write and the mux bit's complement. The mux bit
+#   reaches the OA33 last, so the new term T (access_pending and a read and KEEP_BAD_ROWS and CTRL addressed)
+#   turns the A side off instead: all three A inputs take (access_pending or not read_data[2]) and not T. The
+#   five gates are one cluster's NOR2, AND2, NAND2, OAI22 and inverter, with the write flag, whose only copy
+#   on M5 and below comes late, in the last gate of T. A load on the write flag's register output, or a buffer
+#   there, slowed the other read_data bits by 20 to 47 ps. Put after the OA33, the term missed setup at 625 ps by 34
+#   ps with one gate and by 70 ps with two.
 set access_pending [eco_inst {u_apb\/access_pending$_DFF_P_}]
 set access_write [eco_inst {u_apb\/access_write$_DFFE_PP_}]
-set pending [eco_pin_net $read_next A1]
-set not_pending [eco_pin_net $read_next B2]
-expect {[is_copy $pending [eco_pin_net $access_pending QN] 1]} "AO32 A1 is not access_pending"
-expect {[is_copy $not_pending [eco_pin_net $access_pending QN] 0]} "AO32 B2 is not access_pending's complement"
-expect {[is_copy [eco_pin_net $read_next A3] [eco_pin_net $access_write QN] 0]} "AO32 A3 is not a read"
-expect {[is_copy [eco_pin_net $read_next B1] [eco_pin_net $read_data_2 QN] 1]} "AO32 B1 is not read_data\[2\]"
+set read_next [net_driver [eco_pin_net $read_data_2 D]]
+if {[string match AO32* [master_of $read_next]]} {
+    set read_form sum
+    set pending [eco_pin_net $read_next A1]
+    set not_pending [eco_pin_net $read_next B2]
+    expect {[is_copy $pending [eco_pin_net $access_pending QN] 1]} "AO32 A1 is not access_pending"
+    expect {[is_copy $not_pending [eco_pin_net $access_pending QN] 0]} "AO32 B2 is not access_pending's complement"
+    expect {[is_copy [eco_pin_net $read_next A3] [eco_pin_net $access_write QN] 0]} "AO32 A3 is not a read"
+    expect {[is_copy [eco_pin_net $read_next B1] [eco_pin_net $read_data_2 QN] 1]} "AO32 B1 is not read_data\[2\]"
+} else {
+    set read_form product
+    expect {[string match INV* [master_of $read_next]]} "read_data\[2\]'s D is neither an AO32 nor an inverter"
+    set read_next [net_driver [eco_pin_net $read_next A]]
+    expect {[string match OA33* [master_of $read_next]]} "read_data\[2\]'s D is not the complement of an OA33"
+    set roles {}
+    foreach pin {A1 A2 A3} {
+        set net [eco_pin_net $read_next $pin]
+        if {[is_copy $net [eco_pin_net $access_pending QN] 1]} {
+            dict lappend roles pending $pin
+        } elseif {[is_copy $net [eco_pin_net $read_data_2 QN] 0]} {
+            dict lappend roles held $pin
+        }
+    }
+    foreach pin {B1 B2 B3} {
+        set net [eco_pin_net $read_next $pin]
+        if {[is_copy $net [eco_pin_net $access_pending QN] 0]} {
+            dict lappend roles idle $pin
+        } elseif {[is_copy $net [eco_pin_net $access_write QN] 1]} {
+            dict lappend roles write $pin
+        } else {
+            dict lappend roles mux $pin
+        }
+    }
+    foreach {role count} {pending 1 held 2 idle 1 write 1 mux 1} {
+        expect {[dict exists $roles $role] && [llength [dict get $roles $role]] == $count} \
+            "OA33 inputs: $role on [expr {[dict exists $roles $role] ? [dict get $roles $role] : {no pin}}]"
+    }
+    set mux_pin [dict get $roles mux]
+    set mux_net [eco_pin_net $read_next $mux_pin]
+    expect {[llength [lsearch -all -inline [cone_registers $mux_net] {u_apb\\/access_address*}]] > 0} \
+        "OA33 $mux_pin does not depend on the address"
+}
 
 # The CTRL address decode (low when CTRL is addressed) is the input of the CTRL write enable's gate that
 # depends on access_address alone
@@ -313,20 +412,45 @@ eco_connect $keep_driver A $keep_n
 set keep_net [spare_output $keep_driver Y keep_bad_rows]
 
 lassign [eco_center $read_next] x y
-set read_access [spare NOR2x1 $x $y]
-eco_connect $read_access A [nearest_copy [eco_pin_net $access_pending QN] 0 {*}[eco_center $read_access]]
-eco_connect $read_access B [nearest_copy [eco_pin_net $access_write QN] 1 {*}[eco_center $read_access]]
-set read_keep [spare NAND2x1 $x $y]
-eco_connect $read_keep A [spare_reach $keep_net {*}[eco_center $read_keep]]
-eco_connect $read_keep B [spare_output $read_access Y read_access]
-set hold [spare OAI22xp5 $x $y]
-eco_connect $hold A1 [spare_output $read_keep Y read_keep_n]
-eco_connect $hold A2 [spare_reach $decode {*}[eco_center $hold]]
-eco_connect $hold B1 $pending
-eco_connect $hold B2 [eco_pin_net $read_data_2 QN]
-set hold_net [spare_output $hold Y read_data_2_hold]
-eco_connect $read_next B1 $hold_net
-eco_connect $read_next B2 $hold_net
+if {$read_form eq "sum"} {
+    set read_access [spare NOR2x1 $x $y]
+    eco_connect $read_access A [nearest_copy [eco_pin_net $access_pending QN] 0 {*}[eco_center $read_access]]
+    eco_connect $read_access B [nearest_copy [eco_pin_net $access_write QN] 1 {*}[eco_center $read_access]]
+    set read_keep [spare NAND2x1 $x $y]
+    eco_connect $read_keep A [spare_reach $keep_net {*}[eco_center $read_keep]]
+    eco_connect $read_keep B [spare_output $read_access Y read_access]
+    set hold [spare OAI22xp5 $x $y]
+    eco_connect $hold A1 [spare_output $read_keep Y read_keep_n]
+    eco_connect $hold A2 [spare_reach $decode {*}[eco_center $hold]]
+    eco_connect $hold B1 $pending
+    eco_connect $hold B2 [eco_pin_net $read_data_2 QN]
+    set hold_net [spare_output $hold Y read_data_2_hold]
+    eco_connect $read_next B1 $hold_net
+    eco_connect $read_next B2 $hold_net
+} else {
+    set read_keep [spare NOR2x1 $x $y]
+    eco_connect $read_keep A [spare_reach $keep_n {*}[eco_center $read_keep]]
+    eco_connect $read_keep B [spare_reach $decode {*}[eco_center $read_keep]]
+    set read_access [spare AND2x2 $x $y]
+    set pending_copy [earliest_copy [eco_pin_net $access_pending QN] 1 {*}[eco_center $read_access]]
+    eco_connect $read_access A $pending_copy
+    eco_connect $read_access B [spare_output $read_keep Y read_keep_ctrl]
+    set read_other [spare NAND2x1 $x $y]
+    eco_connect $read_other A [spare_output $read_access Y read_keep_access]
+    eco_connect $read_other B [nearest_copy [eco_pin_net $access_write QN] 0 {*}[eco_center $read_other]]
+    set read_side [spare OAI22xp5 $x $y]
+    eco_connect $read_side A1 $pending_copy
+    eco_connect $read_side A2 [eco_pin_net $read_data_2 QN]
+    set other_n [spare_output $read_other Y read_keep_other_n]
+    eco_connect $read_side B1 $other_n
+    eco_connect $read_side B2 $other_n
+    set read_inverter [spare INVx2 $x $y]
+    eco_connect $read_inverter A [spare_output $read_side Y read_side_n]
+    set side [spare_output $read_inverter Y read_side]
+    foreach pin {A1 A2 A3} {
+        eco_connect $read_next $pin $side
+    }
+}
 
 # Row check at edge 6: rows_good_6 or KEEP_BAD_ROWS, as a NOR2 and an inverter, because the cluster beside
 # rows_good_6 has its OR2's output under other wires

@@ -27,31 +27,15 @@ if {$::env(STAGE) eq "route"} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # Region of the change: the changed nets' cells, and 10 um round them
-    set margin [expr {10 * $dbu}]
-    lassign {} x0 y0 x1 y1
     foreach name $changed {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
+        if {[$block findNet $name] eq "NULL"} {
             error "no net $name"
         }
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
-            set y0 [expr {$y0 eq "" ? [$box yMin] : min($y0, [$box yMin])}]
-            set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
-            set y1 [expr {$y1 eq "" ? [$box yMax] : max($y1, [$box yMax])}]
-        }
     }
-    set x0 [expr {$x0 - $margin}]
-    set y0 [expr {$y0 - $margin}]
-    set x1 [expr {$x1 + $margin}]
-    set y1 [expr {$y1 + $margin}]
-    puts [format "change region %.2f %.2f %.2f %.2f um" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 
-    # Every other net is held as special wiring if it reaches into the region, whole, so that no piece of it
-    # breaks a rule alone, and has no wire otherwise
+    # Every other net is held whole as special wiring, so that no piece of it breaks a rule alone and the router
+    # can cross none of it. Held only near the change, a new net left that region and crossed wires that the
+    # scratch session did not have.
     set held 0
     set boxes 0
     foreach net [$block getNets] {
@@ -64,18 +48,8 @@ if {$::env(STAGE) eq "route"} {
         if {$wire eq "NULL"} {
             continue
         }
-        set inside 0
         set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
         set shape [odb::dbShape]
-        while {!$inside && [$shapes next $shape]} {
-            set inside [expr {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0
-                && [$shape yMin] <= $y1}]
-        }
-        if {!$inside} {
-            odb::dbWire_destroy $wire
-            continue
-        }
         set swire [odb::dbSWire_create $net ROUTED]
         $shapes begin $wire
         while {[$shapes next $shape]} {
@@ -95,7 +69,7 @@ if {$::env(STAGE) eq "route"} {
         }
         odb::dbWire_destroy $wire
     }
-    puts "held nets: $held, with $boxes shapes on those that reach into the region"
+    puts "held nets: $held, with $boxes shapes"
 
     set_routing_layers -signal $eco_route_layers
     global_route -congestion_report_file $build_dir/reports/eco_route.congestion.rpt
