@@ -17,7 +17,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change's 39 cells and the spare plan's 57 clusters of 12
+# The change's 38 cells and the spare plan's 61 clusters of 12
 [[goal]]
 figure = "cells_added"
-max = 723
+max = 770
