@@ -6,7 +6,8 @@ the sign-off's own figures. r15 and r16 give ECO 1's stage's figures on
 release 1.1's routed layout, and r17 ECO 2's on ECO 1's; those stages route
 only the changed nets, so they have no overflow figure. r18 and r19 are the
 compact derivative's, at 709.2 ps (the 1.41 GHz grade), and r21 to r23 its
-low-power revision's, whose final stage routes only the changed nets.
+low-power revision's, whose final stage routes only the changed nets. r24
+builds every layout again from the mended RTL.
 
 One row per run that decided something. Figures are the flow's own, at SS
 with ideal clocks until the clock tree is built and at the worse of SS and
@@ -54,6 +55,16 @@ r21   6c3faa4, on the   GDS (ECO)      +28.7    0       +12.3   (ECO)      0    
 r22   837418c, compact  SIGNOFF PASS,  +28.7    0       +12.3   (ECO)      0     (72.4% util) r22-release-1.5.rst
       low-power         release bars
 r23   e355dc2, all      SIGNOFF PASS   +28.7    0       +12.3   (ECO)      0     (72.4% util) r23-release-1.5-one-commit.rst
+      eight configs     x8, release
+                        bars
+r24   5cf04f7, release  GDS            +34.1    0       +13.0   3 edges    0     (66.0% util) r24-mended-rtl.rst
+      1.1, mended RTL
+r24   ECO 1 on it       GDS (ECO)      +34.1    0       +5.6    (ECO)      0     (66.3% util) r24-mended-rtl.rst
+r24   ECO 2 on ECO 1,   GDS (ECO)      +24.3    0       +5.6    (ECO)      0     (66.3% util) r24-mended-rtl.rst
+      try 8
+r24   compact           GDS, 709.2 ps  +29.5    0       +12.9   1 edge     0     (73.0% util) r24-mended-rtl.rst
+r24   compact_lp        GDS (ECO)      +29.6    0       +12.9   (ECO)      0     (73.0% util) r24-mended-rtl.rst
+r24   5cf04f7, all      SIGNOFF PASS                                                          r24-mended-rtl.rst
       eight configs     x8, release
                         bars
 ===== ================= ============== ======== ======= ======= ========== ===== ============ ==========================
