@@ -10,10 +10,10 @@ speed grades of one layout, 1.41 GHz and 1.6 GHz, with one GDS for both, and
 from release 1.4 also as a compact layout at 1.41 GHz (section Release 1.4: the compact derivative),
 which release 1.5 revises for power with the same views at its ports
 (section Release 1.5: the compact's low-power revision).
-Release 1.3 hands over release 1.1's layout (commit 1bf1910, run r14) as
-changed by ECO 1 (release 1.2) and then by ECO 2 in metal alone. Figures of
-run r14 are release 1.1's, and those of the later releases stand beside them
-where the tables give them.
+Release 1.3 hands over release 1.1's layout as changed by ECO 1 (release
+1.2) and then by ECO 2 in metal alone. Every layout is built from one commit
+of the RTL and flow, and the figures below are run r24's, each from its
+configuration's sign-off report.
 
 Views
 -----
@@ -59,12 +59,12 @@ chip adds its own drivers once. Its clock-to-output arcs carry no derate,
 since the chip applies its own. ``make views-check`` times the routed
 netlist with its SPEF and compares the model's port arcs with it, group by
 group, at SS and FF in each grade. A difference beyond 2% and 3 ps is
-listed, and fails the check where the model is the optimistic side. In run r15
-none fails on either layout, and one port group is listed on the safe side
-at SS in each grade, on release 1.1's layout and on release 1.2's alike. The
-models of the two grades carry the same arcs, because no arc depends on the
-clock period, and are written and checked each under its own grade's
-constraints.
+listed, and fails the check where the model is the optimistic side. In run
+r24 none fails on release 1.1's, ECO 1's or ECO 2's layout, and one port
+group, the APB inputs' hold, is listed on the safe side at SS and FF in each
+grade. The models of the two grades carry the same arcs, because no arc
+depends on the clock period, and are written and checked each under its own
+grade's constraints.
 
 The hand-off SDCs read exactly as the sign-off's constraints do, with
 every delay a number. The port budgets count from the clock arrival at the
@@ -105,7 +105,7 @@ the nearest flop of that chain, so the chains grow by one flop each (1,231
 or 1,232 flops) and scan patterns must be generated from release 1.2's
 routed netlist and scan chain list.
 
-Release 1.2 also carries 684 spare cells in 57 clusters over the core,
+Release 1.2 also carries 732 spare cells in 61 clusters over the core,
 denser over the lanes' valid and output registers, the capture stage, the
 register file and the estimator (specification, Spare cells). Their inputs,
 the spare flops' clocks included, are tied low, and the spare flops stay off
@@ -123,11 +123,11 @@ changes, and the outline, the pin order, the port budgets and the exceptions
 are release 1.1's. The sign-off holds ECO 2's layout to release 1.2's
 rebuilt one in its base layers, ports, pins, pin order, outline and clock
 tree, and in every mask from V5 up, so ``handoff/pins.csv`` is unchanged.
-The change uses ten spare cells, and its wires lie on M1 to M5.
+The change uses eleven spare cells, and its wires lie on M1 to M5.
 
 The spare flop that holds the bit joins scan chain 1 right after EST_EN's
 register, so chain 1 grows to 1,232 flops. Scan patterns must be generated
-from release 1.3's routed netlist and scan chain list. 674 spare cells are
+from release 1.3's routed netlist and scan chain list. 721 spare cells are
 left for a later change (specification, ECO 2 in metal).
 
 Release 1.4: the compact derivative
@@ -141,17 +141,17 @@ for every channel and never places both. The 1.6 GHz grade stays with
 release 1.3's layout.
 
 ============================== ========================= =========================
-figure                         release 1.3               compact (release 1.4)
+figure (run r24)               release 1.3               compact (release 1.4)
 ============================== ========================= =========================
 die                            283.122 x 142.020 um      268.920 x 134.460 um
 die area                       40,209 um2                36,159 um2
 core (1.08 um inside the die)  280.962 x 139.860 um      266.760 x 132.300 um
 supply pins                    M9, 13 shapes each        M9, at the same 21.6 um pitch
-power on the workload          140.7 mW                  138.5 mW
-block's own drop, worse rail   1.33%                     0.90% (6.3 mV)
-clk_core mean arrival, SS      289 ps                    277 ps
-port registers about the mean  11.0 ps                   9.5 ps
-skew at crossing registers     22.5 ps                   18.4 ps
+power on the workload          140.7 mW                  139.0 mW
+block's own drop, worse rail   1.34%                     0.98% (6.9 mV)
+clk_core mean arrival, SS      279 ps                    267 ps
+port registers about the mean  7.9 ps                    10.3 ps
+skew at crossing registers     18.9 ps                   22.3 ps
 ============================== ========================= =========================
 
 The macros stand in a band along the north edge and the logic in a band
@@ -196,7 +196,7 @@ supply pins and port timing. It is signed off at 1.41 GHz only. Inside,
 each SRAM wrapper clocks its macro through a clock gate opened by the
 macro's chip enable (specification, Low-power revision of the compact), in
 place of the macro's leaf buffer of the compact's clock tree. Every other
-cell, wire and tree branch is the compact's, and 72 nets are routed again.
+cell, wire and tree branch is the compact's, and 67 nets are routed again.
 
 ``make JCR_LAYOUT=compact_lp views`` writes its views into
 ``build/jcr_compact_lp/views``, and ``handoff/compact_lp/`` holds its
@@ -207,19 +207,19 @@ just built, and ``make JCR_LAYOUT=compact_lp dropin-check`` compares them
 with the compact's committed views:
 
 ================================== ======================== ========================================
-compared with handoff/compact/     limit                    revision (run r21)
+compared with handoff/compact/     limit                    revision (run r24)
 ================================== ======================== ========================================
 pin table, abstract outline, pins  equal                    equal
 obstruction layers                 the same layers          the same (shapes differ where wires moved)
-port arcs of the timing models     within 5 ps              2.4 ps at SS, 1.1 ps at FF at most
+port arcs of the timing models     within 5 ps              2.8 ps at SS, 1.5 ps at FF at most
 clock pin capacitance              within 10%               equal
-clock pulse widths and period      no larger requirement    pulse widths equal, period 8 ps smaller
-clock tree paths                   shown                    deepest sink 17 ps later at SS, 7 ps at
-                                                            FF (a capture macro behind its gate)
+clock pulse widths and period      no larger requirement    pulse widths equal, period equal
+clock tree paths                   shown                    deepest sink 18 ps later at SS, 7 ps at
+                                                            FF
 ================================== ======================== ========================================
 
 A chip closed on the compact's models keeps its timing with the revision's.
-Its clock tree, if built again, sees a deepest internal sink 17 ps later at
+Its clock tree, if built again, sees a deepest internal sink 18 ps later at
 SS, which no port register follows.
 
 Outline and supplies
@@ -238,14 +238,14 @@ gave the block 1.93% of it and the chip the remaining 1.07%, and both
 grades keep that split. The M8 straps now repeat every 5.4 um, under the
 unchanged M9 pins.
 
-============================== =============== =============== =============== =============== =============== ===============
-figure                         1.41 GHz, r14   1.6 GHz, r14    1.41 GHz,       1.6 GHz,        1.41 GHz,       1.6 GHz,
-                                                               release 1.2     release 1.2     release 1.3     release 1.3
-============================== =============== =============== =============== =============== =============== ===============
-power on the workload          140.6 mW        159.3 mW        140.7 mW        159.3 mW        140.7 mW        159.3 mW
-block's own drop, worse rail   1.33%           1.51% (10.5 mV) 1.33%           1.51% (10.5 mV) 1.33%           1.51% (10.5 mV)
-block's share                  1.93%           1.93%           1.93%           1.93%           1.93%           1.93%
-============================== =============== =============== =============== =============== =============== ===============
+=============================== =============== =============== =============== =============== =============== ===============
+figure (run r24)                1.41 GHz,       1.6 GHz,        1.41 GHz,       1.6 GHz,        1.41 GHz,       1.6 GHz,
+                                release 1.1     release 1.1     release 1.2     release 1.2     release 1.3     release 1.3
+=============================== =============== =============== =============== =============== =============== ===============
+power on the workload           140.7 mW        159.4 mW        140.7 mW        159.4 mW        140.7 mW        159.4 mW
+block's own drop, worse rail    1.34%           1.52% (10.6 mV) 1.34%           1.52% (10.6 mV) 1.34%           1.52% (10.6 mV)
+block's share                   1.93%           1.93%           1.93%           1.93%           1.93%           1.93%
+=============================== =============== =============== =============== =============== =============== ===============
 
 At either grade the chip must deliver the supply to the block's M9 pins
 within 1.07% of it.
@@ -304,19 +304,18 @@ itself, so no divided clock crosses the boundary. In scan shift both clocks
 run at 5 ns in either grade.
 
 ========== =============== =============== =============== =============== =============== ===============
-clock      at SS, r14      at FF, r14      at SS,          at FF,          at SS,          at FF,
-                                           release 1.2     release 1.2     release 1.3     release 1.3
+clock      at SS,          at FF,          at SS,          at FF,          at SS,          at FF,
+           release 1.1     release 1.1     release 1.2     release 1.2     release 1.3     release 1.3
 ========== =============== =============== =============== =============== =============== ===============
-clk_core   289 ps          168 ps          289 ps          168 ps          289 ps          168 ps
-pclk       78 ps           48 ps           78 ps           48 ps           78 ps           48 ps
+clk_core   279 ps          162 ps          279 ps          162 ps          279 ps          162 ps
+pclk       109 ps          67 ps           109 ps          67 ps           109 ps          67 ps
 ========== =============== =============== =============== =============== =============== ===============
 
 These are the sign-off's mean arrivals at the registers in the functional
-mode, the same in both grades. The port registers sit within 11.0 ps of
-that mean in run r14, in release 1.2 (run r15) and in release 1.3 (run r17),
-against 35.5 ps allowed at 1.41 GHz and 31.25 ps at 1.6 GHz. The skew at
-crossing registers is 20.9 ps in run r14 and 22.5 ps in releases 1.2 and
-1.3. The hand-off SDCs' headers give the
+mode in run r24, the same in both grades. The port registers sit within
+7.9 ps of that mean, against 35.5 ps allowed at 1.41 GHz and 31.25 ps at
+1.6 GHz, and the skew at crossing registers is 18.9 ps, on all three
+layouts. The hand-off SDCs' headers give the
 late and early arrival of the register that each corner's budgets count
 from.
 

@@ -18,7 +18,7 @@ implementation is held to. The review of the plan and the cases that cover
 it are in the design review record.
 
 Release 1.2 is ECO 1, a functional change made on release 1.1's routed
-layout (commit 1bf1910, run r14), not a new layout. A group whose kernel
+layout, not a new layout. A group whose kernel
 row fails its parity check in any lane now leaves invalid, and a lane's
 parity error blocks calibration until the kernel is reloaded. Release 1.1's
 RTL, constraints and flow stay as they are. The change is a patch that make
@@ -757,10 +757,10 @@ clk_core enter under the centre column, and the APB pins lie on the west
 edge below the bus.
 
 Release 1.2 keeps this floorplan and every placed cell of release 1.1.
-ECO 1 adds 39 cells in filler gaps near the logic they join: the seven
+ECO 1 adds 38 cells in filler gaps near the logic they join: the seven
 flops of the table in Group validity, 14 gates (an AND4 and an AO21 beside
 the calibration engine, six inverters, an OR2 on each lane's output clear
-gate, and a NAND3 and an OA21 at the capture stage's valid bit), 11 BUFx4
+gate, and a NAND3 and an OA21 at the capture stage's valid bit), 10 BUFx4
 and 7 BUFx2. The OR2 feeds the clear gate's stage_valid[4] input, which has
 a cycle of its own, because the core reset reaches the gate's other input
 late. A load more than 50 um from its driver is reached through a BUFx4
@@ -768,10 +768,10 @@ beside the driver, and each new flop reaches its scan successor through a
 BUFx2 beside the successor, which holds the shift path. Each new flop joins
 the clock leaf of the register it pairs with, and goes on a clk_core chain
 of its own, so the seven chains differ by one flop at most. No cell of
-release 1.1 is moved, resized or removed, except the 3,128 fillers that
+release 1.1 is moved, resized or removed, except the 3,322 fillers that
 ECO 1's cells and the spare cells replace. The sites of a replaced filler
-that a new cell leaves free get half-width fillers again. Only the 127 nets
-whose pins changed are routed again: 31 of release 1.1's nets and 96 new
+that a new cell leaves free get half-width fillers again. Only the 133 nets
+whose pins changed are routed again: 41 of release 1.1's nets and 92 new
 ones.
 
 Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps
@@ -790,9 +790,9 @@ Spare cells
 Release 1.1 has no spare cells, so ECO 1 had to place new cells and change
 the base layers. ECO 1 therefore also seeds spare cells, so that the next
 functional change can be made in the metal and via layers alone. They
-stand in 57 clusters of 12 cells, 684 cells in all, about 1.1% of release
-1.1's 62,124 placed cells. With ECO 1's own 39 cells, release 1.2 places
-62,847 standard cells.
+stand in 61 clusters of 12 cells, 732 cells in all, about 1.2% of release
+1.1's 62,644 placed cells. With ECO 1's own 38 cells, release 1.2 places
+63,414 standard cells.
 
 Every cluster holds the same cells, all RVT:
 
@@ -823,7 +823,7 @@ the lanes' valid chains (stage_valid) and output registers (out_data,
 out_valid), the capture stage, the register file (APB unit) and the
 estimator. A point of it inside a unit's bounding box gets a cluster unless
 another cluster is closer than 20 um (x and y distances added), which gives
-the other 36 clusters.
+the other 40 clusters.
 A cluster's cells go into the filler gaps nearest its point, after ECO 1's
 cells are in, so the spares sit where the rule puts them and not at ECO 1's
 gates.
@@ -904,44 +904,56 @@ found by kind and distance, and takes their inputs off their cluster's tie
 net. Existing cells are found by query on the netlist: EST_EN's register and
 its next-state gate (an AO32 whose inputs are the CTRL write enable or the
 core reset, its complement, the reset's complement, write data bit 1 and
-EST_EN), the read mux's hold term at read_data[2], and ECO 1's rows_good_6.
-The script checks each of these structures and stops if one differs.
+EST_EN), read_data[2]'s next-state gates, and ECO 1's rows_good_6. The
+script checks each of these structures and stops if one differs.
 
-Ten spares of three clusters are used, each within 47 um of what it joins
-(the distance to the drivers of its inputs and the loads of its output):
+Synthesis gives read_data[2]'s next state as the complement of an OA33,
+(access_pending or not read_data[2]) and (the read mux bit's complement or
+a write or not access_pending). Release 1.1's netlist before the slope and
+APB mends had an AO32 there, and the script still takes that form, with the
+term in the hold path, for the layouts of commit 88ab864.
+
+Eleven spares of three clusters are used, each within 50 um of what it
+joins (the distance to the drivers of its inputs and the loads of its
+output):
 
 ============================ ====================== =========================================
 function                     spare                  joins
 ============================ ====================== =========================================
-KEEP_BAD_ROWS register       SDFHx1, cluster 32     EST_EN's clock leaf, 3.6 um
+KEEP_BAD_ROWS register       SDFHx1, cluster 60     EST_EN's clock leaf
 next state                   NAND2x1 and AOI22xp5,  EST_EN's AO32 inputs and write data bit 2,
-                             cluster 32             up to 17 um
-the bit for the row check    INVx2, cluster 32      up to 46 um
-read-back                    NOR2x1, NAND2x1 and    read_data[2]'s AO32, access_pending and
-                             OAI22xp5, cluster 53   access_write copies, up to 47 um
-address decode's far copy    BUFx4, cluster 32      the CTRL decode, 47 um to the OAI22
-row check                    NOR2x1 and INVx2,      rows_good_6 and its AND4, up to 42 um
-                             cluster 39
+                             cluster 60             up to 14 um
+the bit for the row check    INVx2, cluster 60      up to 35 um
+read-back                    NOR2x1, AND2x2,        read_data[2]'s OA33, the register's
+                             NAND2x1, OAI22xp5 and  output, access_pending and access_write
+                             INVx2, cluster 4       copies, the CTRL decode and
+                                                    KEEP_BAD_ROWS, up to 50 um
+row check                    NOR2x1 and INVx2,      rows_good_6 and its AND4, up to 35 um
+                             cluster 47
 ============================ ====================== =========================================
 
 The read mux is the slowest path into read_data[2], so the read-back does
-not join it. It goes into the register's hold term, which becomes
-(access_pending and a read and KEEP_BAD_ROWS and CTRL addressed) or (not
-access_pending and read_data[2]), with the late CTRL decode passing one gate
-(an OAI22). The row check is rows_good_6's old D or KEEP_BAD_ROWS, as a NOR2
-and an inverter, because the OR2 of the cluster beside rows_good_6 has its
-output under other wires. The spare flop goes on EST_EN's scan chain, one
-of the six shortest clk_core chains, right after EST_EN, so the chains hold
-1,231 or 1,232 flops as before (design review K4). No hop buffer is needed,
-because EST_EN, the spare flop and the next flop on the chain (TONE_FREQ
-bit 4) sit on one clock leaf within 6 um.
+not join it. With T = access_pending and a read and KEEP_BAD_ROWS and CTRL
+addressed, all three inputs of the OA33's first term take (access_pending
+or not read_data[2]) and not T, which turns that term off and sets the
+register when T holds. The gates are a NOR2 (KEEP_BAD_ROWS and CTRL
+addressed), an AND2 (and access_pending), a NAND2 with the copy of
+access_write's complement, which arrives last, and an OAI22 and an
+inverter. The copies of access_pending and access_write are ones whose
+wires stay on M5 and below. The row check is rows_good_6's old D or
+KEEP_BAD_ROWS, as a NOR2 and an inverter. The spare flop goes on EST_EN's
+scan chain, one of the six shortest clk_core chains, right after EST_EN, so
+the chains hold 1,231 or 1,232 flops as before (design review K4). No hop
+buffer is added between the spare flop and the chain's next flop (a
+register of the LOAD row, on a neighbouring clock leaf), and the shift
+mode's hold check covers that hop.
 
-Only the nets whose pins change are routed again, 27 in all: 17 of release
-1.2 and 10 new ones. Those of release 1.2 are the three clusters' tie nets,
+Only the nets whose pins change are routed again, 26 in all: 15 of release
+1.2 and 11 new ones. Those of release 1.2 are the three clusters' tie nets,
 the clock leaf and scan enable at EST_EN, the scan hop, EST_EN's select,
-reset and write data inputs, read_data[2]'s output and hold term, the
-copies of access_pending and access_write, the CTRL decode and rows_good_6's
-D. They are routed in a session of their own in which
+reset and write data inputs, read_data[2]'s output, the copies of
+access_pending and access_write, the CTRL decode and rows_good_6's D. They
+are routed in a session of their own in which
 every other wire is fixed, so no other net moves. The change uses M1 to M5
 and the vias V1 to V4, and every mask from V5 up is unchanged. On M2 to M4
 alone rows_good_6's D pin could not be reached, and M1 is needed where the
@@ -1093,8 +1105,8 @@ Spare cells
 
 Spare cells follow section Spare cells. In the compact they are placed by
 the flow, after legal placement and before the clock tree, in the free
-sites nearest their grid points, and are fixed there. The rule gives 57
-clusters, 684 cells, in this layout.
+sites nearest their grid points, and are fixed there. The rule gives 51
+clusters, 612 cells, in this layout.
 
 Low-power revision of the compact
 ---------------------------------
@@ -1196,17 +1208,19 @@ filler gap beside it, so the rest of the clock trees, the port registers'
 branches included, stays as the compact built them (design review L1). The
 gate cell is ICGx5 in LVT. Its clock pin loads the tree net above as
 lightly as the leaf buffer did, and it needs 46 ps of enable setup at SS.
-The macros' clocks come 5 to 9 ps later than the compact's at FF.
+The macros' clocks come 9 to 10 ps later than the compact's at FF.
 
 The OR of each wrapper takes the macro's chip enable at the macro. The
 gates take the core reset and scan_en through small trees of their own: an
-inverter beside the reset register and a buffer on the first strong
-buffer after the scan_en port, with one buffer for each unit's gates. The
-52 new cells replace 20 leaf buffers and 491 fillers, and 72 nets are
-routed again, the new ones at three times the usual spacing. The stage
-checks that every port register's clock, late at SS and early at FF, and
-every data port's setup and hold slack stay within 5 ps of the compact's
-(0.92 ps and 2.48 ps).
+INVx3 beside the reset register, small so as to load the register's output
+little, and a buffer on the first strong buffer after the scan_en port,
+with one buffer for each unit's gates. The 52 new cells replace 20 leaf
+buffers and 498 fillers, and 67 nets are routed again, the new ones at
+three times the usual spacing. The tree nets above the gates keep their
+wires, and the router joins each gate's clock pin to them. The stage checks
+that every port register's clock, late at SS and early at FF, and every
+data port's setup and hold slack stay within 5 ps of the compact's (1.21 ps
+and 3.52 ps).
 
 We got there in steps, each dropped for a reason that the next one
 fixed:
@@ -1264,9 +1278,9 @@ trc_out_data               354 ps      270 ps
 Sizes. The requirements estimate about 80,000 placed instances. TAPS is at
 its upper bound of 12, which the bank width sets: 14 taps of 13 bits would
 need 182 bits, and a bank holds 128 + 32. The planned size is therefore the
-measured one, with nothing added or cut: 49,681 synthesized cells, and
-after layout 62,144 placed instances without the taps (62,124 standard
-cells and the 20 macros) and 70,019 with the 7,875 taps (run r14, release
+measured one, with nothing added or cut: 49,745 synthesized cells, and
+after layout 62,664 placed instances without the taps (62,644 standard
+cells and the 20 macros) and 70,539 with the 7,875 taps (run r24, release
 1.1; release 1.0 had 47,639 and 60,036). The locked cell ceiling of 96,000
 is about twice the synthesized count, because synthesis settings alone move
 the count by up to half.
