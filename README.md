@@ -123,19 +123,15 @@ Closed:
 - `signoff/pending` is empty, and the project has no `tb/pending`: the
   locked list's row for the compact is dropped, since nothing of it is
   open.
-- CI (`.ci/run`) on a fresh clone of commit f872d7c with an empty HOME: 41
-  steps passed, 0 failed, in 29 minutes (1,746 s) on this machine, with
-  sign-off runs beside it. The compact's flow, the low-power revision on
-  its routed layout with its route check, equivalence and early sign-off,
-  and the compact's own checks run on cores 8 to 14 beside release 1.1's
-  flow and the ECOs; the simulations, the revision's bench and gate
-  assertions' bad case, and the early sign-off runs go in the background
+- CI (`.ci/run`) on a fresh clone of commit 52dd53d with an empty HOME,
+  alone on the machine: 42 steps passed, 0 failed, in 960 s (16 minutes).
+  The compact's flow, the low-power revision on its routed layout with its
+  route check, equivalence and early sign-off, and the compact's own checks
+  run on cores 8 to 14 beside release 1.1's flow and the ECOs; the
+  simulations, the revision's bench, the gate assertions' bad case and
+  surviving gate mutant, and the early sign-off runs go in the background
   (design review K5). The compact's own checks are the part that gives way
-  if CI runs over 30 minutes. CI of the landing of commit e355dc2 passed
-  in 1,411 s. Since then one background step runs the revision's surviving
-  gate mutant in the RTL bench, after the gate assertions' bad case: on a
-  fresh clone of commit 3cad0c0 with an empty HOME, `.ci/run` passed 42
-  steps, 0 failed, in 1,247 s (21 minutes), the new step 510 s.
+  if CI runs over 30 minutes.
 
 Open, or resting on estimates:
 
